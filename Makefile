@@ -1,0 +1,43 @@
+BUILD ?= build
+PYTHON ?= python3
+JOBS ?= 8
+
+.PHONY: all ci test model-test unit bench function early floorplan-check signoff handoff lock clean-signoff
+
+all: place-carrier place-top
+
+-include flow/flow.mk
+
+# TESTS
+model-test:
+	$(PYTHON) -m pytest -q model
+
+unit:
+	$(MAKE) -C tests/unit/fft
+	$(MAKE) -C tests/unit/carrier
+	$(MAKE) -C tests/unit/engine
+	$(MAKE) -C tests/unit/top
+
+bench:
+	$(MAKE) -f tests/bench.mk
+
+# SIGN-OFF GROUPS RUN IN CI
+function:
+	signoff run signoff/iqt_top.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/iqt_carrier.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_carrier_function
+
+early: place-carrier synth-top
+	signoff run signoff/iqt_carrier.toml -j $(JOBS) --early $(BUILD)/iqt_carrier/3_place.odb --out $(BUILD)/signoff/ci_carrier_early
+	signoff run signoff/iqt_top.toml -j $(JOBS) --early $(BUILD)/iqt_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
+
+floorplan-check: ci-place
+	$(PYTHON) scripts/check_floorplan.py --level iqt_carrier --odb $(BUILD)/iqt_carrier/3_place.odb
+
+ci test:
+	bash scripts/ci.sh
+
+lock:
+	signoff lock
+
+clean-signoff:
+	rm -rf $(BUILD)/signoff

@@ -1,0 +1,505 @@
+Whakatane-IQT design plan
+=========================
+
+Whakatane-IQT estimates the frequency-selective IQ imbalance of one receive chain of a
+5G mmWave radio and sends an 8-tap widely linear corrector to the front-end filter.
+The chain carries four carriers. Each carrier has its own partition, which splits the
+carrier into subbands with a streaming FFT, multiplies every bin by the bin of the
+carrier mirrored across the LO, and accumulates that cross term and its own power over
+a window. The top pairs the partitions through a crossbar, solves one image coefficient
+per response point, checks the pairs against each other and projects the 64-point
+response onto the corrector taps. One tracker sits in each receive chain of the SoC.
+
+The block is built in ASAP7. clk_core runs at 1.0 GHz at the SS corner (0.63 V, 100 C),
+and hold is also closed at FF.
+
+Levels
+------
+
+========================  ==================  ===========================================  ==================
+Level                     Module              SRAMs                                        Planned instances
+========================  ==================  ===========================================  ==================
+partition (four copies)   ``iqt_carrier``     cross 256x64 (fakeram_256x64),               25,000 each
+                                              power 256x32 (fakeram7_256x32)
+top                       ``iqt_top``         basis 256x64, history 256x64                 16,000 of its own
+========================  ==================  ===========================================  ==================
+
+The partition is hardened once and placed four times, all in R0. Carrier ``c`` always
+enters ``u_carrier{c}``. Both SRAM views are typical only, so every timing and power
+figure that rests on them is an estimate.
+
+The kit's simulation models of both macros OR each write into the old word. Every
+simulation of the project therefore uses the project's own behavioural models of the two
+macros (``sim/``), with the same module names and ports. A write overwrites the word,
+read data is registered, and read data is X in the cycle after a cycle with ``ce_in`` low.
+
+Size
+----
+
+SUBBANDS (``N``) is 16, as planned, and HISTORY is ``256 / N = 16`` windows, so both
+statistics SRAMs are 256 words deep at address ``{slot[3:0], k[3:0]}``. The top's point
+map and statistics read are written for ``N = 16`` and the top stops elaboration on any
+other value. The first synthesis of each level records its cell count in the run table,
+together with the check of whether another ``N`` would come nearer 25,000 instances.
+
+Numbers
+-------
+
+All arithmetic is two's complement. Three operators are used throughout.
+
+* ``rnd1(v) = (v + 1) >>> 1``: halve, rounding half up.
+* ``rsr(v, s) = (v + 2^(s-1)) >>> s`` for ``s > 0``, ``v`` for ``s = 0`` and
+  ``v << -s`` for ``s < 0``: shift right with rounding half up.
+* ``satW(v)``: clamp ``v`` to ``[-2^(W-1), 2^(W-1) - 1]``.
+
+``>>>`` is an arithmetic shift, so it rounds towards minus infinity.
+
+Clocks, resets and modes
+------------------------
+
+=========  ===========================================  ==========  ========  ===============================
+Clock      Source                                       func, bist  shift     Clocks
+=========  ===========================================  ==========  ========  ===============================
+clk_core   port                                         1.0 ns      10 ns     datapaths, partitions, MBIST engines
+clk_cfg    port; clk_core's PLL divided by 2, rising    2.0 ns      10 ns     AXI4-Lite slave and registers
+           edges aligned at the ports
+tck        port, asynchronous                           40 ns       40 ns     TAP and its data registers
+=========  ===========================================  ==========  ========  ===============================
+
+* Uncertainty is 30 ps for setup (60 ps on clk_cfg) and 8 ps for hold. OCV is 5%, and
+  10% on the SRAMs, whose views are typical only.
+* clk_core and clk_cfg are timed together as related clocks. Every path between them is
+  an ordinary single-cycle path of clk_core (launch on one clock, capture on the next
+  edge of the other, 1 ns). tck is asynchronous to both and only synchronizers cross it.
+* ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at the ports and are released
+  through two-stage synchronizers in their own domains. All logic after the synchronizers
+  uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+  clock-gate wrapper ORs its domain's synchronized reset into the enable, so that reset
+  reaches every gated register. ``trst_n`` resets the TAP asynchronously.
+* The partition receives ``rst_n`` and ``start``, synchronous to clk_core, each through one
+  register stage in the top that is clocked at the partition's insertion delay.
+* ``test_mode`` bypasses the reset synchronizers, so that the tester controls both resets
+  directly.
+
+Modes
+~~~~~
+
+func holds ``scan_en`` and ``test_mode`` at 0. shift holds both at 1, with clk_core and
+clk_cfg at 10 ns. bist is the functional setting at speed with the collars' test path
+selected. All three modes exist at both levels.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+* ``rst_core_n`` alone clears the partitions, the top's datapaths, the job engine, the
+  MBIST engines and the corrector link. The clk_cfg registers keep their values. The
+  clk_cfg side sees the core's reset state through one register (STATUS.core_reset).
+  While that bit is 1, an AXI access to an SRAM window completes with SLVERR, and so does
+  one that is in flight when the reset asserts. A release of ``rst_core_n`` with
+  CTRL.enable at 1 counts as a start.
+* ``rst_cfg_n`` alone resets the AXI slave and all registers, so CTRL.enable becomes 0.
+  The core treats this exactly as a fall of enable: it finishes the job in progress on
+  its own copy of the configuration, hands its result to the link, and clears busy once
+  the link has no offer left. Because busy stays 1 until then, a write of enable = 1
+  returns SLVERR until busy has cleared, so a new start never copies the reset values
+  in the middle of a job.
+* ``trst_n`` alone resets the TAP. A running MBIST ends at the end of its current SRAM
+  operation, the collars are released and MBIST reports neither done nor fail.
+* No port accepts a transfer while the logic behind it is in reset. The AXI slave holds
+  AWREADY, WREADY and ARREADY low during ``rst_cfg_n``, the link holds ``cor_valid`` low
+  during ``rst_core_n`` and the partitions ignore the carrier valids while in reset.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+=============  ===================  =======================================================
+Reset          Minimum low time     What it must cover
+=============  ===================  =======================================================
+rst_core_n     8 clk_core cycles    two synchronizer stages, the top's ``rst_n`` register
+                                    to the partitions, and two edges of synchronous reset
+                                    in every partition register
+rst_cfg_n      4 clk_cfg cycles     two synchronizer stages and two edges of synchronous
+                                    reset in the AXI slave and the MBIST arbiter
+trst_n         2 tck cycles         the TAP state register and the request toggle, plus
+                                    the abort synchronizer into clk_cfg (2 clk_cfg cycles)
+=============  ===================  =======================================================
+
+Each reset may also be held for any longer time. The bench applies each at exactly its
+minimum length, alone and together with the others, from random start states and in each
+cycle of a transfer between clocks.
+
+Partition ``iqt_carrier``
+-------------------------
+
+Data flow
+~~~~~~~~~
+
+A sample enters the partition's input register, passes the FFT and the reorder buffer,
+and leaves the reorder buffer twice: the own stream in natural bin order and the sent
+stream in mirror order. The sent stream crosses the top to the mirror partition and the
+received stream, which is the mirror's sent stream, meets the own stream at the
+cross-correlator. The accumulator sums cross term and power per bin over the window and
+writes both to the statistics SRAMs at window close.
+
+The FFT and the reorder buffer advance only in cycles in which the registered input
+valid is 1. Every stage after the reorder read port runs freely and carries a valid bit.
+Because the FFT stalls without valid, the bins of a frame leave the reorder buffer only
+while the next frame's samples arrive, and a gap in valid after a window's last sample
+delays the close of that window by the length of the gap.
+
+FFT (``carrier_fft``)
+~~~~~~~~~~~~~~~~~~~~~
+
+The FFT is a radix-2^2 single-path delay-feedback pipeline of ``L = log2 N = 4``
+butterfly stages, one sample per valid cycle, with bit-reversed output. The definition
+below is exact, and the reference model follows it bit for bit.
+
+* Input: ``x = (i << 3, q << 3)``, 16 bits per component. The three guard bits keep
+  every later value in range (see below).
+* Stage ``s`` (``s = 0 .. L-1``) works on blocks of ``M = N >> s`` samples. For each
+  block it holds the first ``M/2`` samples and pairs sample ``n`` with sample
+  ``n + M/2``. It emits ``rnd1(a + b)`` for the ``M/2`` upper outputs first and then
+  ``rnd1(a - b)`` for the ``M/2`` lower outputs, each component rounded on its own.
+* Trivial rotation: after an even stage ``s`` whose pair exists (``s + 1 < L``), the
+  outputs at positions ``u >= 3M/4`` of each block of ``M`` are multiplied by ``-j``,
+  ``(re, im) -> (im, -re)``.
+* Twiddle: after each odd stage ``s + 1`` that closes a pair with ``M = N >> s > 4``,
+  output position ``u`` of each block of ``M`` is multiplied by ``W_M^(i1 * r)``, where
+  ``i1 = u mod (M/4)`` and ``r = (0, 2, 1, 3)[u div (M/4)]``. For ``N = 16`` this is one
+  twiddle multiplier after stage 1, with ``M = 16``.
+* Twiddle values: ``T(m, M) = (round(16384 cos(2 pi m / M)), round(-16384 sin(2 pi m / M)))``
+  with ``round(x) = floor(x + 0.5)``. Every ``W_M`` needed is a power of ``W_32``, so the
+  RTL holds the 32-entry table of ``T(m, 32)``.
+* Complex multiply: ``re = rsr(ar tr - ai ti, 14)``, ``im = rsr(ar ti + ai tr, 14)``,
+  pipelined three deep.
+* Output: position ``u`` of a frame holds bin ``bitrev4(u)``, 16 bits per component.
+  The result is ``X[k] = (8 / N) sum x[n] W_N^(nk)`` with rounding at every stage.
+
+Range: the input magnitude is at most ``16384 sqrt(2) = 23170.5``. A butterfly output is
+at most the larger input magnitude plus 0.5, and a rotation keeps the magnitude within
+``2^-13`` plus 1, so no component can exceed 23,200 and no saturation is needed.
+
+The latency from a sample in the FFT's input register to its output position is a
+constant number of valid cycles, ``D_FFT``, given in the interface specification.
+
+Reorder buffer (``carrier_reorder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two banks of ``N`` words of 32 bits in flip-flops. Frame ``f`` is written into bank
+``f mod 2`` at address ``bitrev4(u)``. In the same valid cycles, the previous frame is
+read from the other bank through two read ports:
+
+* own port: bin ``k`` at read step ``k = 0 .. N-1``;
+* sent port: bin ``(N - k) mod N`` at the same step.
+
+The read ports are the FFT's output to the rest of the partition. A read step is valid
+once a whole frame has been written since start.
+
+Exchange
+~~~~~~~~
+
+The exchange word is 35 bits: valid, first (read step 0, bin 0 of a frame), last (the
+frame closes its window; set on every bin of that frame), ``i[15:0]``, ``q[15:0]``.
+
+A bin read in cycle ``t`` passes five registers and is multiplied in cycle ``t + 5``:
+
+====  ===================================  ========
+Reg   Place                                Level
+====  ===================================  ========
+S1    partition output register (xo_)      partition
+S2    crossbar input register              top
+S3    crossbar output register             top
+S4    partition input register (xi_)       partition
+S5    multiplier operand register          partition
+====  ===================================  ========
+
+The own stream passes exactly five registers too, and an assertion in the RTL holds both
+delays. The limit is 6 cycles from the reorder read port to the multiplier, so one stage
+is spare. All four partitions run in lockstep, since the channelizer asserts the four
+carrier valids in the same cycles (an integration requirement) and every carrier input
+passes one top register stage.
+
+``start`` clears, in the same cycle and in all four partitions, the frame and window
+counters, the accumulators, the FFT and reorder valid state, the valid bits of S1, S4,
+S5, the own-stream delay and the multiplier pipeline. The top clears S2 and S3 with the
+same registered start. A restart under continuous traffic therefore accumulates no bin
+from before the start.
+
+Each partition compares the valid, first and last bits of the received word with its own
+stream at S5. A mismatch sets ``align_err`` (``status[0]``), which start clears.
+
+Cross-correlator (``carrier_xcorr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For own bin ``a = own(k)`` and received bin ``b = mirror(-k)``, without conjugate:
+
+* ``cross_i = ar br - ai bi``, ``cross_q = ar bi + ai br``,
+* ``power = ar ar + ai ai``.
+
+Six 16x16 multipliers over three register stages. All three results fit in 32 bits,
+because no component exceeds 23,200.
+
+Accumulator (``carrier_accum``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each term is first shifted: ``t = v >>> shift``, with ``shift`` = SHIFT (0 to 15). For
+each bin ``k`` and each of cross I, cross Q and power there is a 32-bit register ``acc``:
+
+* on the first frame of a window, ``acc = sat32(t)``;
+* on any later frame, ``acc = sat32(acc + t)``.
+
+A window is ``W`` frames (WINDOW). On its last frame (``last``), the value just computed
+is written to the statistics SRAMs at ``{slot, k}`` in the same pipeline step, so bin
+``k`` closes as its last term arrives and no sample is lost at the boundary. Consecutive
+bins of one frame come at least one cycle apart and the same bin ``N`` valid cycles
+apart, so the read, add and write of the accumulator register are pipelined without any
+hazard.
+
+Statistics (``carrier_stats``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========  ===================================================
+SRAM       Macro       Word at ``{slot[3:0], k[3:0]}``
+=========  ==========  ===================================================
+cross      256x64      ``{cross_i[31:0], cross_q[31:0]}`` (I in bits 63:32)
+power      256x32      ``power[31:0]``
+=========  ==========  ===================================================
+
+The slot of window ``w`` (counted from 0 at start) is ``w mod 16``. ``win_done`` pulses
+for one cycle when bin ``N - 1`` of a window has been written, with ``win_slot`` holding
+that window's slot.
+
+The top reads both SRAMs at once through the statistics port. A window-close write always
+wins the SRAM port. The partition drives ``st_gnt`` so that the top never issues a read
+into a write cycle: ``st_gnt`` = 1 in cycle ``t`` means that a request driven in cycle
+``t + 2`` will be served. The partition can promise this because every window-close write
+is known more than three cycles ahead from the valid bits of its own-stream pipeline.
+Read data follows three cycles after the request.
+
+MBIST (``carrier_mbist``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+March C- over both macros in parallel at clk_core, with solid backgrounds (all zeros,
+then all ones) on every bit:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. The collars select the
+engine's port while MBIST runs. ``mbist_start`` is a level: its rise starts a run, and
+its fall ends a run that has not finished at the end of the current operation.
+``mbist_done`` rises when the run completes and ``mbist_fail[1:0]`` (cross, power) then
+holds one bit per macro. Both stay until ``mbist_start`` falls.
+
+Control (``carrier_ctrl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame and window counters at the reorder read port, the first and last markers, the
+marker check, and the static configuration ``cfg_win_frames[7:0]`` (W) and
+``cfg_shift[3:0]`` from the top's clk_core copy.
+
+Top ``iqt_top``
+---------------
+
+Crossbar (``top_xbar``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four 35-bit words pass S2, a 4:1 multiplexer per destination and S3. ``map[j]`` selects
+the source of destination ``j``. The reset map is 3, 2, 1, 0, so carrier ``c`` is paired
+with ``3 - c``. The map must be an involution (``map[map[c]] = c``, a carrier mapped to
+itself allowed), and a MAP write that is not one returns SLVERR.
+
+Response points
+~~~~~~~~~~~~~~~
+
+The response has 64 points, 16 for each carrier, in frequency order from car0 (lowest) to
+car3. Point ``j`` of carrier ``c`` is global point ``g = 16c + j`` and lies at ``(j - 8)``
+sixteenths of the carrier's band from its centre. For ``N = 16`` it is bin
+``k = (j - 8) mod 16``.
+
+Statistics read (``top_statrd``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job works on the newest closed window. Let ``n`` be the number of windows closed since
+start and ``Hs = min(H, n)``, with H (HIST) from 1 to ``HISTORY - 2 = 14``. The job reads
+slots ``newest, newest - 1, ... newest - Hs + 1`` (mod 16) of every bin pair
+``(p, -p)`` for ``p = 0 .. 8``, from all four partitions at once. Pairs 0 and 8 hold one
+bin each. For each pair, each slot is read at bin ``p`` and then at bin ``-p``, and the
+values are summed into 38-bit registers per carrier and bin: ``C_c(b)`` (I and Q) and
+``P_c(b)``. A job makes ``16 Hs`` reads.
+
+At most two windows close during the reads of a job, because a window lasts at least 256
+cycles and the read phase takes at most ``16 Hs + 2 x 16 <= 256`` cycles plus the
+hand-off waits described below, well under 480. With H at most HISTORY - 2, a slot that
+the job has still to read is therefore never overwritten.
+
+Solver (``top_solver``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For each carrier ``c``, bin ``b`` of the pair and ``m = map[c]``:
+
+* ``D = P_c(b) + P_m(-b)`` (39 bits, never negative).
+* If ``D = 0``, the point is flagged (zero denominator) and ``w = 0``.
+* Otherwise ``e = floor(log2 D)``, ``mant = floor(D 2^(23 - e))`` (24 bits, in
+  ``[2^23, 2^24)``), ``r = floor((2^47 - 1) / mant)`` (24 bits) and
+  ``w_x = sat32(rsr(C_x r, e - 6))`` for ``x`` = i and q. ``w`` is thus ``C / D`` in
+  Q30, through a pipelined reciprocal.
+* Pair check: ``C_c(b)`` must equal ``C_m(-b)`` exactly, in both components.
+
+Each point is written to the history SRAM at ``{slot[1:0], g[5:0]}`` as
+``{w_i[31:0], w_q[31:0]}``, where the slot is the job number since start mod 4.
+
+Edge check: for ``c = 0 .. 2``, ``|w_x(16c + 15) - w_x(16c + 16)|`` must not exceed
+EDGE for ``x`` = i and q. A boundary with a flagged point on either side is left out.
+
+Projection (``top_project``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``h[n] = sum_g B[n][g] w[g]`` for taps ``n = 0 .. 7``, point by point behind the solver.
+
+* ``w18_x = sat18(rsr(w_x, 14))`` (Q16).
+* Basis word ``{q[1:0], g[5:0]}``: bits 15:0 ``B[2q][g].i``, 31:16 ``B[2q][g].q``,
+  47:32 ``B[2q+1][g].i``, 63:48 ``B[2q+1][g].q``, Q15.
+* Four basis words per point, ``q`` the fast index, two complex MACs per cycle:
+  ``acc_i += Bi w18_i - Bq w18_q``, ``acc_q += Bi w18_q + Bq w18_i``, exact in 42 bits.
+* Taps: ``t_x = sat8(rsr(acc_x, 24))``, tap ``n`` in ``cor_taps[16n +: 16]`` with I in the
+  low byte.
+
+A job whose pair check or edge check fails suppresses its update, so the filter keeps its
+taps. It sets the sticky STATUS bit, increments FAILS and can raise ``irq``. A flagged
+point alone does not suppress the update but sets STATUS.zero_den.
+
+Job timing and busy
+~~~~~~~~~~~~~~~~~~~
+
+The engine starts a job as soon as the last one has ended and a window has closed since
+that job started (or since start). The statistics read runs ahead of the solver by one
+pair through a double buffer, and the projection takes four cycles per point, so a job
+lasts about ``16 + 64 x 4 + 40 = 312`` cycles. A window that closes just after a job
+starts is first included in the next job, so the worst case from a window's close to the
+first offer of an update that started after it is about ``2 x 312 + 32 = 656`` cycles,
+against the limit of 1,500. The bench reports this worst case over the virus run as
+``FIGURE update_latency_cycles``.
+
+The core takes a clk_core copy of MAP, WINDOW, SHIFT, HIST and EDGE at each start and runs
+on it. busy rises at start and falls when enable is 0, no job runs and the link holds no
+offer. Configuration and basis writes return SLVERR and change nothing while enable or
+busy is 1. The rising edge of enable is a start.
+
+Corrector link (``top_corlink``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link holds at most one offer and one pending update. A job that passes its checks
+puts its taps into the pending register, replacing one that has not been offered yet.
+The link offers the pending taps when it holds no offer and either no transfer has been
+made since reset or ``cor_live_bank`` equals the bank of the last transfer. The offer goes
+to ``cor_bank = !cor_live_bank``. Taps and bank are held until ``cor_ready``.
+
+After ``rst_core_n`` the link has forgotten its last bank, so its first offer also goes to
+the bank opposite ``cor_live_bank``. This is safe because the filter completes a bank
+switch within 256 clk_core cycles of a transfer (an integration requirement), and no
+offer can follow a reset by fewer than ``16 x 16 + 312`` cycles (a window and a job).
+
+Configuration and MBIST arbitration (``top_axi``, ``top_tap``, ``top_mbist``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both the enable write and the MBIST request are decided in one place, in clk_cfg. A
+request from the TAP (a toggle, synchronized into clk_cfg) is granted only while
+CTRL.enable, busy and MBIST running are all 0. If an AXI write of enable = 1 completes in
+the same clk_cfg cycle, the enable write wins and the MBIST request is refused. From the
+grant onwards a write of enable = 1 returns SLVERR. The MBIST engines in clk_core start
+from the grant only.
+
+After MBIST the SRAM contents are lost. STATUS.basis_stale is set at the grant and blocks
+enable until the basis word 255 has been written again (a write to its upper half).
+
+Latency budgets
+---------------
+
+Exchange
+~~~~~~~~
+
+Counted from the reorder read port: S1 to S5 are five registers, so the multiplier sees
+the bin in cycle ``t + 5`` against a limit of ``t + 6``.
+
+East link
+~~~~~~~~~
+
+The filter sits beside the distant ADC and takes 650 ps of each clk_core cycle, so the
+link has 350 ps inside the block from clock to ``cor_*`` outputs and from ``cor_ready``
+and ``cor_live_bank`` to their registers. All link outputs come straight from registers
+placed at the east end of the band, and both inputs go straight into registers.
+
+Floorplan
+---------
+
+M7 is vertical in ASAP7, and over a partition the top has only M7 for signals, so every
+route that crosses a partition runs north and south. East-west routes stay in the band,
+the margins and the channels.
+
+SRAM orientation
+~~~~~~~~~~~~~~~~
+
+ASAP7 is a FinFET process, in which the fins and gates of every device run in one
+direction across the die. All ten SRAMs are therefore placed only in R0, MY, MX or R180,
+never rotated by 90 degrees. The fakeram abstracts have all pins on their west edge
+(M4), so R0 faces the pins west and MY faces them east.
+
+Partition
+~~~~~~~~~
+
+* A rectangle of 1.3:1 at 54% utilization, first sized 104 x 80 um and resized from the
+  first synthesis.
+* Samples enter on the west edge (M4 pins) and every other pin is on the north edge
+  (M5 pins). The east and south edges carry no pins.
+* The FFT sits in the west half and the multipliers in the middle, away from the SRAMs.
+* Both SRAMs lie flush with the south edge at the east end, the 256x64 in MY and the
+  256x32 in R0 flush with the east edge, so that their pin edges face each other across
+  a channel that holds the collars and the SRAM registers. The accumulators sit north of
+  that channel.
+* Signals use M1 to M5. M5 and M6 carry the straps, which are denser over the multiplier
+  rows and the SRAMs, and the M6 straps are the block's supply pins.
+
+Top
+~~~
+
+* The partitions form a 2 x 2 array: ``u_carrier0`` north-west, ``u_carrier1`` south-west,
+  ``u_carrier2`` north-east and ``u_carrier3`` south-east, with 10 um channels (the limit
+  is 12 um).
+* A 10 um margin on the west edge holds the input registers of car0 and car1. Those of
+  car2 and car3 sit in the vertical channel beside their partitions.
+* The top's own logic is a band along the north edge. From west to east it holds the AXI
+  slave, the crossbar and statistics read, the solver and projection, and the corrector
+  link at the east end. Both top SRAMs stand upright in the band, flush with the north
+  edge, with their pins facing the logic. The band is as tall as an SRAM plus its
+  routing margin.
+* The TAP and MBIST controller sit in the band above the vertical channel, and the TAP's
+  pins on the south edge reach it up that channel.
+* The exchange streams and statistics buses of ``u_carrier1`` and ``u_carrier3`` cross
+  ``u_carrier0`` and ``u_carrier2`` on M7.
+* Channels hold only repeaters, clock buffers and the carrier input registers. The top's
+  clock-buffer density check takes its mean over the top's own placeable area (the band,
+  margins and channels).
+
+Clock
+~~~~~
+
+clk_core enters on the north edge above the vertical channel. A balanced trunk down the
+channel feeds the four partition clock pins and the band. The top's registers that talk
+to a partition are clocked at the partition's own insertion delay.
+
+Power
+~~~~~
+
+A 50 um C4 array of alternating VDD and VSS bumps over the whole die is the only source.
+M9 and M8 carry the grid under the bumps, and M7 stitches it down onto the partitions' M6
+straps. The 3% static-drop budget at 1.2 times the virus activity and FF is shared 2.0%
+to the top grid and 1.0% to each partition. The partition's own run is fed only at the
+points where the top's M7 lands on its M6 straps.
+
+Test
+----
+
+* Scan: an OpenDB script swaps flops for SDFH, whose only output is QN, so the chains
+  invert, and stitches them by location. The partition has four chains on clk_core. The
+  top has five: chains 0 to 3 on clk_core run through the top's own segment and then chain
+  ``k`` of each partition in turn, and chain 4 is the clk_cfg domain. The TAP is not
+  scanned. Clock gates take ``scan_en`` on their test enable.
+* MBIST: the TAP instruction MBIST starts the five engines (four partitions and the top),
+  all ten macros in parallel, and reads back done and one fail bit per macro.
