@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and got
+only the requirements and the plan. They worked concrete cases through it and reported
+faults with their failing cases. Each fault below was fixed in the plan, and the last
+column names the test or run that covers it. Bench runs are named by their plusargs
+(``test=virus``).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The kit's SRAM models OR a write into the old word, so unwritten words read X, a
+       rewritten statistics slot keeps old ones, and March C- fails on every word.
+     - high
+     - The project's own behavioural models behind the wrappers, same names and ports,
+       plain overwrite, registered read, X after a cycle with ``ce_in`` low.
+     - MBIST run ``test=mbist`` on RTL; ``test=virus`` reuses every statistics and history
+       slot; gate-level MBIST on the final netlists (open)
+   * - R2
+     - With minimum windows the engine never idles, so a disable did not stop a
+       projection and a basis write mixed new words into one being read. rst_cfg_n alone
+       changed the map mid-window. A window read in core reset never got RVALID.
+     - high
+     - Configuration copy at start, busy, SLVERR on configuration and basis writes while
+       enable or busy, SLVERR on windows while the core is in reset.
+     - ``test=registers``, ``test=resets``
+   * - R3
+     - M7 is vertical, yet the first floorplan routed u_carrier0's buses east across
+       u_carrier2 to an east strip and forced about 420 nets into a 10 um channel.
+     - high
+     - The top's logic in a band along the north edge; every partition pin but the
+       samples on the north edge, so every crossing of a partition is vertical.
+     - Top global route without overflow (open); floorplan check in CI
+   * - R4
+     - Partitions flush with the die edges faced the south row's pins to the boundary and
+       left no room for the car0 and car1 input registers.
+     - high
+     - West margin for those registers; partition pins only on the west and north edges;
+       clock trunk down the vertical channel.
+     - Top placement; scan flush at the top (open); floorplan check in CI
+   * - R5
+     - After a start the solver summed H slots of which H - 1 were stale, so a retune
+       raised false pair flags, and cor_valid and irq went X after power-up.
+     - medium
+     - start clears all four partitions in one cycle; the top sums min(H, windows closed
+       since start).
+     - ``test=retune``; four-state Icarus run (open)
+   * - R6
+     - cor_bank was taken from cor_live_bank at the offer, so an offer around the filter's
+       switch wrote the bank that had just gone live.
+     - medium
+     - After a transfer into bank b, no new offer until cor_live_bank equals b.
+     - ``test=link`` with a filter model that drops ready and switches after random delays
+   * - R7
+     - The points were in FFT bin order, so the edge check compared points 17 bins apart
+       and the basis met a permuted vector.
+     - medium
+     - Points in frequency order with the bin map stated.
+     - ``test=tones``: a tone in each subband against the model; a smooth response passes
+       the edge check
+   * - R8
+     - MBIST could start while the engine ran, and trst_n left SRAMs half written.
+     - medium
+     - MBIST only while idle, else refused; enable blocked during MBIST and until the basis
+       is rewritten; trst_n ends MBIST at the end of an operation.
+     - ``test=mbist``
+   * - R9
+     - Synchronous reset could not reach registers behind a closed clock gate.
+     - medium
+     - The clock-gate wrapper ORs the domain's reset into the enable.
+     - Four-state Icarus run (open)
+   * - R10
+     - A valid gap after a window's last sample held its last bins and its update.
+     - medium
+     - A window closes when its last bin is accumulated; the specification says that a
+       gap delays the close.
+     - ``test=gap``
+   * - R11
+     - A clock-buffer mean taken over the whole die made any square with one buffer fail.
+     - medium
+     - The top's mean is taken over its own placeable area.
+     - Clock-buffer density script on the final placement (open)
+   * - R12
+     - The exchange counted six registers as five cycles.
+     - low
+     - The limit counts from the reorder read port; five registers, the own stream delayed
+       equally.
+     - RTL assertion on both delays, active in every bench run
+   * - R13
+     - The projection was budgeted at 20 cycles but reads 256 basis words.
+     - low
+     - Projection point by point behind the solver; the latency figure defined.
+     - ``FIGURE update_latency_cycles`` in ``test=virus``, held to 1,500 by the limits
+   * - R14
+     - With two carriers silent the edge check against their zero points suppressed every
+       update.
+     - low
+     - A boundary with a flagged point on either side is left out of the edge check.
+     - ``test=silent``
+   * - R15
+     - A map such as 1, 2, 3, 0 was accepted and left every pair unchecked.
+     - low
+     - A MAP write that is not an involution returns SLVERR.
+     - ``test=registers``
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After rst_core_n alone the link forgot its last bank, and a first offer to bank 0
+       could overwrite the filter's live bank 0, or rewrite bank 1 while the filter
+       switched to it.
+     - medium
+     - The first offer after reset goes to the bank opposite cor_live_bank, and the filter
+       must switch within 256 cycles, less than the shortest time from a reset to an
+       offer (a window and a job).
+     - ``test=resets`` (reset with the filter on bank 0, and just after a transfer into
+       bank 1 with a late switch)
+   * - S2
+     - An MBIST start and an enable write could both be accepted in the same cycle, on
+       each side's old state.
+     - medium
+     - Both decided in clk_cfg; the enable write wins in the same cycle; engines start only
+       from the grant; enable refused from the grant on.
+     - ``test=mbist`` (same-cycle request)
+   * - S3
+     - rst_cfg_n alone both stopped the core (enable fell) and left it running, and a new
+       start could copy reset values in the middle of a job.
+     - medium
+     - rst_cfg_n counts as a fall of enable; busy stays until the job and its offer end,
+       and enable = 1 is refused until then.
+     - ``test=resets`` (rst_cfg_n alone while running)
+   * - S4
+     - start did not clear S1 to S5, the own-stream delay or the multiplier stages, so a
+       restart under live traffic accumulated old bins.
+     - medium
+     - start clears all of them in the same cycle, S2 and S3 in the top included.
+     - ``test=retune`` (restart under continuous samples)
+   * - S5
+     - All ten SRAMs were rotated by 90 degrees, which a FinFET process cannot make.
+     - high
+     - SRAMs in R0, MY, MX or R180 only; partition SRAMs face each other across a channel
+       at the south-east corner; top SRAMs stand upright in a taller band.
+     - Floorplan check in CI (macro orientation)
