@@ -79,7 +79,9 @@ Offset  Name        Type  Fields                                                
 STATUS: [0] busy (RO), [1] core_reset (RO), [2] mbist_running (RO), [3] basis_stale (RO),
 and the sticky bits, cleared by writing 1: [4] pair_err, [5] edge_err, [6] zero_den,
 [11:8] align_err of carriers 3 to 0. Sticky bits are set by the core and seen on clk_cfg
-one register later. basis_stale resets to 0.
+one register later; a set in the same cycle as a clearing write wins. align_err is set on
+each rising edge of a partition's align_err. basis_stale resets to 1, so the basis is
+written after every reset of clk_cfg.
 
 MBIST fail bits: [0] to [7] are the cross and power macros of carriers 0 to 3 (cross at
 ``2c``, power at ``2c + 1``), [8] basis, [9] history.
@@ -94,11 +96,12 @@ MAP, WINDOW, SHIFT, HIST, EDGE, BASIS    CTRL.enable or busy is 1
 MAP                                      the value is not an involution
 WINDOW                                   W < 16 (a window must last 256 cycles)
 HIST                                     H = 0 or H > 14
-CTRL with enable = 1                     busy, mbist_running or basis_stale is 1, or
-                                         an MBIST grant is made in the same cycle
-                                         (then the write wins and MBIST is refused)
-BASIS, HISTORY read or BASIS write       STATUS.core_reset is 1, or becomes 1 while
-                                         the access is in flight
+CTRL with enable = 1                     busy, mbist_running or basis_stale is 1 (an
+                                         MBIST request in the same cycle is refused
+                                         and the accepted enable write wins)
+BASIS, HISTORY read or BASIS write       STATUS.core_reset or mbist_running is 1, or
+                                         core_reset becomes 1 while the access is in
+                                         flight
 =======================================  =========================================
 
 A write of enable = 0 is always accepted. The rising edge of enable is a start, and the
@@ -113,10 +116,12 @@ writes the whole word from the staging register and the new upper half. A read r
 the addressed half of the word as it is in the SRAM.
 
 The engine has priority on both SRAMs: the projection's basis reads and the solver's
-history writes are never delayed, and a window access waits for a free cycle. Since the
-engine uses each SRAM in at most 16 of every 32 cycles, a window access completes within
-a few clk_cfg cycles. A history read in the cycle of the engine's write to the same word
-returns the new word.
+history writes are never delayed, and a window access waits for a free cycle. The
+projection reads the basis in every cycle of its 256-cycle run, so a basis read during a
+job can wait up to about 320 clk_core cycles. The solver writes the history in one cycle
+of four, so a history read waits a few cycles. A history read in the cycle of the
+engine's write to the same word returns the new word. A reset of clk_cfg alone cancels a
+window access in flight, and its late answer from the engine is dropped.
 
 Timing of a start
 ~~~~~~~~~~~~~~~~~
@@ -138,7 +143,8 @@ one cycle.
 ========  =====  ================================================================
 Constant  Value  Meaning
 ========  =====  ================================================================
-D_FFT     tbd    valid cycles from the FFT input register to its output position
+D_FFT     22     valid cycles from sample u of a frame in the FFT input register to
+                 output position u of that frame (15 delay-line words and 7 registers)
 D_CLOSE   tbd    cycles from that sample at the pins to the SRAM write of bin 15
 ========  =====  ================================================================
 
@@ -164,11 +170,13 @@ MBIST        1000   13 bits: capture {fail[9:0], done, running, refused}, refuse
 BYPASS       1111   1 bit; every other code also selects BYPASS
 ===========  =====  ========================================================================
 
-Update-DR of MBIST with bit 0 = 1 sends one start request to clk_cfg. The request is
-granted only while CTRL.enable, busy and mbist_running are 0, else refused is set. A TAP
-reset (``trst_n`` or Test-Logic-Reset) ends a running MBIST at the end of its current
-operation. The MBIST status seen by the TAP is synchronized from clk_cfg and settles
-within 3 tck cycles.
+Update-DR of MBIST with bit 0 = 1 raises one start request towards clk_cfg (a
+four-phase handshake). The request is granted only while CTRL.enable, busy,
+mbist_running and STATUS.core_reset are 0, else refused is set. A TAP reset
+(``trst_n`` or Test-Logic-Reset) ends a running MBIST at the end of its current operation.
+The MBIST status seen by the TAP is synchronized from clk_cfg and settles within 3 tck
+cycles. done rises 64 clk_cfg cycles after the fail bits are final, so a capture with
+done at 1 holds the final fail bits.
 
 Partition ports
 ---------------
@@ -193,7 +201,7 @@ clk_core                             in    north  clock
 rst_n                                in    north  synchronous reset, active low
 start                                in    north  one-cycle start pulse
 cfg_win_frames[7:0], cfg_shift[3:0]  in    north  static while the partition runs
-status[0]                            out   north  align_err, sticky, cleared by start
+status                               out   north  align_err, sticky, cleared by start
 mbist_start                          in    north  level; rise starts March C-, fall ends a run
 mbist_done, mbist_fail[1:0]          out   north  done, and fail of the cross and power macros
 test_mode, scan_en                   in    north  static test controls
@@ -204,3 +212,6 @@ North pins are on M5 and west pins on M4.
 
 A request driven while ``st_gnt`` was 0 two cycles before is ignored. A request in the
 same cycle as ``start`` is served normally.
+
+The top ignores a ``win_done`` pulse that the partition drives in the cycle of
+``start``, so a window that closes just before a start is never counted by the new run.

@@ -71,9 +71,12 @@ tck        port, asynchronous                           40 ns       40 ns     TA
 * clk_core and clk_cfg are timed together as related clocks. Every path between them is
   an ordinary single-cycle path of clk_core (launch on one clock, capture on the next
   edge of the other, 1 ns). tck is asynchronous to both and only synchronizers cross it.
-* ``rst_core_n`` and ``rst_cfg_n`` assert asynchronously at the ports and are released
-  through two-stage synchronizers in their own domains. All logic after the synchronizers
-  uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
+* ``rst_core_n`` and ``rst_cfg_n`` may assert at any time at the ports. Each passes a
+  two-stage synchronizer in its own domain on both edges, so that every register of the
+  domain enters and leaves reset at the same clock edge. An asynchronous assertion would
+  reach the synchronous-reset registers at an untimed moment and could reset some bits of
+  a held offer one cycle before the others. All logic after the synchronizers uses
+  synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
   clock-gate wrapper ORs its domain's synchronized reset into the enable, so that reset
   reaches every gated register. ``trst_n`` resets the TAP asynchronously.
 * The partition receives ``rst_n`` and ``start``, synchronous to clk_core, each through one
@@ -221,9 +224,12 @@ passes one top register stage.
 
 ``start`` clears, in the same cycle and in all four partitions, the frame and window
 counters, the accumulators, the FFT and reorder valid state, the valid bits of S1, S4,
-S5, the own-stream delay and the multiplier pipeline. The top clears S2 and S3 with the
-same registered start. A restart under continuous traffic therefore accumulates no bin
-from before the start.
+S5, the own-stream delay, the multiplier pipeline and the ``win_done`` register. The
+partition uses ``start`` from its pin without a further register, and the top clears S2,
+S3, its own ``win_done`` register and the job engine with the same register output, so
+all of them are cleared at the same edge. A restart under continuous traffic therefore
+accumulates no bin from before the start, and a window that closes in the cycles around
+the start is never counted by the new run.
 
 Each partition compares the valid, first and last bits of the received word with its own
 stream at S5. A mismatch sets ``align_err`` (``status[0]``), which start clears.
@@ -389,7 +395,10 @@ The link holds at most one offer and one pending update. A job that passes its c
 puts its taps into the pending register, replacing one that has not been offered yet.
 The link offers the pending taps when it holds no offer and either no transfer has been
 made since reset or ``cor_live_bank`` equals the bank of the last transfer. The offer goes
-to ``cor_bank = !cor_live_bank``. Taps and bank are held until ``cor_ready``.
+to ``cor_bank = !cor_live_bank`` (registered). Taps and bank are held until a clock edge
+with ``cor_ready`` at 1. ``cor_ready`` enters the next state of ``cor_valid`` through one
+gate and is not registered first, because a registered copy would hold ``cor_valid`` for
+one cycle after the transfer and the filter would take the same taps twice.
 
 After ``rst_core_n`` the link has forgotten its last bank, so its first offer also goes to
 the bank opposite ``cor_live_bank``. This is safe because the filter completes a bank
@@ -399,15 +408,26 @@ offer can follow a reset by fewer than ``16 x 16 + 312`` cycles (a window and a 
 Configuration and MBIST arbitration (``top_axi``, ``top_tap``, ``top_mbist``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both the enable write and the MBIST request are decided in one place, in clk_cfg. A
-request from the TAP (a toggle, synchronized into clk_cfg) is granted only while
-CTRL.enable, busy and MBIST running are all 0. If an AXI write of enable = 1 completes in
-the same clk_cfg cycle, the enable write wins and the MBIST request is refused. From the
-grant onwards a write of enable = 1 returns SLVERR. The MBIST engines in clk_core start
-from the grant only.
+Both the enable write and the MBIST request are decided in one place, in clk_cfg. The
+TAP raises a request level, which a synchronizer brings into clk_cfg. clk_cfg decides on
+its rising edge and echoes the level back as an acknowledge, and the TAP drops the request
+when it sees the acknowledge (a four-phase handshake). A TAP reset or a reset of clk_cfg
+alone therefore never makes a request edge. A request is granted only while CTRL.enable,
+busy, MBIST running and STATUS.core_reset are all 0. If an accepted AXI write of
+enable = 1 completes in the same clk_cfg cycle, the enable write wins and the MBIST
+request is refused; a refused enable write does not block the request. From the grant
+onwards a write of enable = 1 returns SLVERR, and every SRAM window access returns SLVERR.
+The MBIST engines in clk_core start from the grant only. A TAP reset or a core reset ends
+a running MBIST at the end of its current operation, with neither done nor fail.
 
-After MBIST the SRAM contents are lost. STATUS.basis_stale is set at the grant and blocks
-enable until the basis word 255 has been written again (a write to its upper half).
+The fail bits are written into clk_cfg at once, and done follows 64 clk_cfg cycles later
+(more than two tck periods). The TAP reads fail and done through separate synchronizers,
+so the delay makes a capture with done at 1 see the final fail bits.
+
+After MBIST the SRAM contents are lost. STATUS.basis_stale is set at the grant and resets
+to 1, and it blocks enable until basis word 255 has been written again (a write to its
+upper half). Software therefore writes the basis after every reset of clk_cfg and after
+every MBIST run.
 
 Latency budgets
 ---------------
@@ -422,9 +442,13 @@ East link
 ~~~~~~~~~
 
 The filter sits beside the distant ADC and takes 650 ps of each clk_core cycle, so the
-link has 350 ps inside the block from clock to ``cor_*`` outputs and from ``cor_ready``
-and ``cor_live_bank`` to their registers. All link outputs come straight from registers
-placed at the east end of the band, and both inputs go straight into registers.
+link has 350 ps inside the block, less 30 ps of uncertainty and the 5% derate. Port
+budgets count from the mean clock arrival at the port registers, so the link's clock
+latency is balanced against the filter's at integration and is not part of the 350 ps.
+All link outputs come straight from registers placed at the east end of the band.
+``cor_live_bank`` goes straight into a register and ``cor_ready`` passes one gate into
+the ``cor_valid`` register (see Corrector link). Clock to Q (about 95 ps at SS) and an
+output buffer into 10 fF (about 55 ps) leave more than 150 ps of margin.
 
 Floorplan
 ---------
@@ -459,6 +483,9 @@ Partition
 Top
 ~~~
 
+* Partition origins and the step between copies are multiples of 2.16 um in y (rows of
+  0.27 um and the M4 pitch) and 0.192 um in x (the M5 and M7 pitches), so that every
+  partition pin lies on the top's tracks and every copy meets the M7 straps alike.
 * The partitions form a 2 x 2 array: ``u_carrier0`` north-west, ``u_carrier1`` south-west,
   ``u_carrier2`` north-east and ``u_carrier3`` south-east, with 10 um channels (the limit
   is 12 um).

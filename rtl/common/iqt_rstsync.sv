@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, synchronous release.
+// Reset synchronizer for both edges of a port reset.
 module iqt_rstsync (
   input  logic clk,
   input  logic rst_n_in,   // port reset, active low
@@ -9,14 +9,11 @@ module iqt_rstsync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assertion is synchronized too, so that every register of the domain enters reset at
+  // the same edge. The minimum reset length leaves room for the two stages.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // The tester drives the reset port directly in test mode.
