@@ -162,3 +162,100 @@ Second review of the plan
      - SRAMs in R0, MY, MX or R180 only; partition SRAMs face each other across a channel
        at the south-east corner; top SRAMs stand upright in a taller band.
      - Floorplan check in CI (macro orientation)
+
+Review of the revised plan
+--------------------------
+
+The plan was revised for the second review's cases (S5 moved every SRAM) and then
+reviewed again by a reviewer who had no part in it and got only the requirements and the
+revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The 350 ps east budget was read as including clock latency, which a balanced tree
+       of 300 to 400 ps cannot meet.
+     - high
+     - None needed in the design: port budgets count from the mean clock arrival at the
+       port registers, and the plan now says so and derives the remaining margin.
+     - Sign-off timing of the output ports with at_mean_arrival (open)
+   * - V2
+     - A registered cor_ready keeps cor_valid high for one cycle after the transfer, so
+       a filter that holds ready takes the same taps twice.
+     - medium
+     - cor_ready enters the next state of cor_valid through one gate.
+     - ``test=link`` (ready held high over several offers)
+   * - V3
+     - A window closing just before a start is reported after the top cleared its count,
+       so the first jobs sum a window made with the old configuration.
+     - medium
+     - start clears the partition's and the top's win_done registers at the same edge as
+       the engine.
+     - ``test=retune`` (restart under continuous samples)
+   * - V4
+     - The reset synchronizer asserts asynchronously, so a held offer can be partly reset
+       one cycle before its valid and taken corrupted.
+     - medium
+     - Both reset edges are synchronized.
+     - ``test=resets`` (rst_core_n at each cycle offset of an offer)
+   * - V5
+     - rst_cfg_n during MBIST cleared basis_stale, and basis writes during MBIST could
+       clear it while the march destroyed the basis.
+     - medium
+     - basis_stale resets to 1; window accesses return SLVERR while MBIST runs.
+     - ``test=mbist``, ``test=resets``
+   * - V6
+     - The MBIST request toggle made a false edge on a TAP reset or a clk_cfg reset.
+     - medium
+     - Four-phase request level with acknowledge.
+     - ``test=mbist`` (trst_n after a request), ``test=resets``
+   * - V7
+     - rst_core_n during MBIST left the engines waiting for a rising edge and MBIST
+       running for ever.
+     - medium
+     - No grant in core reset; a core reset ends the run with neither done nor fail.
+     - ``test=resets``
+   * - V8
+     - rst_cfg_n left the clk_core half of a window access pending, and its late data
+       answered the next read with OKAY.
+     - medium
+     - A clk_cfg reset cancels the access and its late answer is dropped.
+     - ``test=resets`` (rst_cfg_n during a basis read in a job)
+   * - V9
+     - The basis window was said to complete in a few cycles, but the projection reads
+       the basis in every cycle of its run.
+     - low
+     - The interface states a wait of up to about 320 cycles.
+     - ``test=registers`` (basis read during a job)
+   * - V10
+     - MBIST fail and done crossed to tck bit by bit, so a capture could see done with
+       fail still 0.
+     - medium
+     - done follows the fail bits by 64 clk_cfg cycles.
+     - ``test=mbist`` with a planted macro fault in the gate-level MBIST run (open)
+   * - V11
+     - Partition origins at 10 and 124 um lie 16 nm off the M5 tracks and the copies meet
+       the M7 straps differently.
+     - low
+     - Origins and steps on multiples of 0.192 um in x and 2.16 um in y.
+     - Floorplan check in CI
+   * - V12
+     - The interface contradicted itself on the same-cycle enable and MBIST case and had
+       no outcome for a clearing write meeting a set.
+     - low
+     - Enable wins; a set wins over a clearing write; align_err is set on its rising edge.
+     - ``test=registers``, ``test=mbist``
+   * - V13
+     - The band holds most of the top's clock sinks, so dense register groups can put
+       leaf buffers over twice the mean.
+     - medium
+     - Cluster size and diameter limits on the top's tree; density checked on the first
+       tree.
+     - Clock-buffer density script on the top (open)

@@ -1,0 +1,99 @@
+Four-state check of iqt_top
+===========================
+
+The check simulates ``iqt_top`` in Icarus Verilog (``-g2012``) with the project's SRAM
+models and the bench ``tests/fourstate/fourstate_tb.sv``. Every input is driven to a known
+value. The three resets assert together at 2.2 ns, before the first clock edge, and each is
+held for exactly its minimum length (8 clk_core, 4 clk_cfg and 2 tck rising edges). After
+the release the bench reads ID, writes basis word 255 to clear basis_stale, sets
+CTRL.enable and streams constant samples on all four carriers with ``cor_ready`` held low,
+until an offer appears on ``cor_valid`` and for 200 cycles after it. The TAP loads BYPASS
+and shifts 8 bits through Shift-DR.
+
+The 11 control outputs are sampled at every rising edge of their own clock from the
+release onwards. ``tdo`` is sampled only in Shift-DR. The check fails when any of them is
+X or Z once, when the bench sees no offer (the link registers behind the clock gates
+would then go untested), when an AXI transfer gets no response or an error, and when the
+compile or the simulation fails or times out.
+
+Usage::
+
+    scripts/fourstate/run.sh [--out DIR] [--cycles N] [--timeout SECONDS] [LIST]
+
+LIST is an Icarus command file with the design sources. Without it the RTL files of
+``designs/iqt_top.json`` are used. A netlist list holds the netlists and the cell models
+only, since the runner adds the SRAM models and the bench.
+
+Icarus and the RTL
+------------------
+
+The RTL as it stands does not elaborate in Icarus 13. The runner reports the first error::
+
+    FOURSTATE FAIL compile failed (rtl/carrier/iqt_carrier.sv:200: syntax error)
+
+Two things stop it:
+
+==============================  =====  ======================================================
+File                            Line   Problem
+==============================  =====  ======================================================
+``rtl/carrier/iqt_carrier.sv``  200    assignment pattern with member names into a packed
+                                       struct (``'{last: ..., q: ...}``), a syntax error in
+                                       Icarus
+``rtl/top/iqt_top.sv``          --     ``top_engine`` is instantiated but not written yet
+==============================  =====  ======================================================
+
+Earlier versions of ``top_tap.sv`` (a conditional between enum labels without a cast) and
+``iqt_top.sv`` (a copy of a whole unpacked array) were rejected too. Both have since been
+rewritten and now compile.
+
+Concurrent assertions are skipped (``-gsupported-assertions``), and the warnings about
+constant selects in ``top_axi`` only widen a sensitivity list.
+
+To try the bench we rewrote the pattern as a concatenation in a copy in the build folder and
+put a small stand-in for the engine beside it, which raises one update 700 cycles after the
+start and answers the SRAM window. These runs say nothing about the real engine.
+
+Results
+-------
+
+=====================================================  ========  ===========================
+Input                                                  Result    Unknown outputs
+=====================================================  ========  ===========================
+RTL in the tree                                        FAIL      compile error above
+RTL copy and stand-in engine                           FAIL      s_axi_bresp, s_axi_rresp
+same, with bresp and rresp reset in a copy of top_axi  PASS      none
+same, reset synchronizer output never asserted         FAIL      9 of 11
+bad synchronizer, ``--timeout 1 --cycles 100000``      FAIL      simulation timed out
+=====================================================  ========  ===========================
+
+With the RTL copy the only finding is in ``top_axi``. ``s_axi_bresp`` and
+``s_axi_rresp`` have no reset, so they stay X until the first write and read responses::
+
+    FOURSTATE FAIL 2 of 11 control outputs unknown over 1223 clk_core, 612 clk_cfg and 8 tck
+    Shift-DR edges after reset: s_axi_bresp (cycles=27, first=10.500ns), s_axi_rresp
+    (cycles=23, first=10.500ns)
+
+A reset of both registers clears it::
+
+    FOURSTATE PASS 11 control outputs known on all 1223 clk_core, 612 clk_cfg and 8 tck
+    Shift-DR edges after reset, with one offer held on cor_valid
+
+Bad input
+---------
+
+We used a copy of ``iqt_rstsync`` whose output never asserts
+(``assign rst = test_mode ? ~rst_n_in : 1'b0``), so both domains are left unreset. The
+check failed as it should::
+
+    FOURSTATE FAIL 9 of 11 control outputs unknown over 3457 clk_core, 1729 clk_cfg and 8 tck
+    Shift-DR edges after reset: cor_valid (cycles=3457, first=10.500ns), s_axi_awready ...
+
+Not caught
+----------
+
+A copy of ``iqt_clkgate`` that drops ``rst`` from the latch enable still passes. During
+the two synchronizer edges the enable is X, and Icarus takes each 0 to X step of the gated
+clock as a rising edge, so ``cor_bank`` loads ``~live_seen`` and becomes known anyway. A
+gate that is not held open in reset is only found when the register behind it has no known
+value in those first edges. The clocks start after the resets assert to keep this window
+as short as it can be.

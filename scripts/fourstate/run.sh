@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+set -u
+here=$PWD
+cd "$(dirname "$0")/../.."
+
+fail() {
+  echo "FOURSTATE FAIL $*"
+  exit 1
+}
+
+out=build/fourstate
+cycles=3000
+limit=600
+list=
+while [ $# -gt 0 ]; do
+  case $1 in
+    -h|--help)
+      echo "usage: scripts/fourstate/run.sh [--out DIR] [--cycles N] [--timeout SECONDS] [LIST]"
+      echo "LIST is an Icarus command file with the design sources, RTL or netlist and cell models."
+      echo "Without it the RTL files of designs/iqt_top.json are used."
+      exit 0 ;;
+    --out|--cycles|--timeout)
+      [ $# -ge 2 ] || fail "$1 needs a value"
+      case $1 in
+        --out) out=$2 ;;
+        --cycles) cycles=$2 ;;
+        --timeout) limit=$2 ;;
+      esac
+      shift 2 ;;
+    -*) fail "unknown option $1" ;;
+    *) list=$1; shift ;;
+  esac
+done
+[[ $cycles =~ ^[0-9]+$ ]] || fail "--cycles takes a whole number, not $cycles"
+[[ $limit =~ ^[0-9]+$ ]] || fail "--timeout takes whole seconds, not $limit"
+
+absolute() {
+  case $1 in
+    /*) echo "$1" ;;
+    *) echo "$here/$1" ;;
+  esac
+}
+[ "$out" = build/fourstate ] || out=$(absolute "$out")
+[ -z "$list" ] || list=$(absolute "$list")
+
+for tool in iverilog vvp timeout python3; do
+  command -v $tool > /dev/null || fail "$tool is not on PATH"
+done
+mkdir -p "$out" || fail "cannot create $out"
+
+# FILE LIST
+if [ -z "$list" ]; then
+  list=$out/rtl.f
+  python3 - designs/iqt_top.json > "$list" <<'EOF' || fail "cannot read the RTL list from designs/iqt_top.json"
+import glob, json, sys
+patterns = json.load(open(sys.argv[1]))["files"]
+for pattern in patterns:
+    files = sorted(glob.glob(pattern))
+    if not files:
+        sys.exit(f"no file matches {pattern}")
+    print("\n".join(files))
+EOF
+fi
+[ -r "$list" ] || fail "file list $list not found"
+
+# COMPILE
+# The SRAM models and the bench are added here, so a netlist list holds only the design.
+# Concurrent assertions are dropped because Icarus cannot run them.
+timeout 300 iverilog -g2012 -gsupported-assertions -o "$out/fourstate.vvp" -s fourstate_tb \
+  -c "$list" sim/fakeram_256x64.sv sim/fakeram7_256x32.sv tests/fourstate/fourstate_tb.sv \
+  > "$out/compile.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "compile timed out after 300 s, see $out/compile.log"
+if [ $status -ne 0 ]; then
+  first=$(grep -m 1 -E 'error|syntax' "$out/compile.log")
+  fail "compile failed ($first), see $out/compile.log"
+fi
+
+# SIMULATE
+timeout "$limit" vvp -n "$out/fourstate.vvp" +cycles="$cycles" > "$out/sim.log" 2>&1
+status=$?
+[ $status -eq 124 ] && fail "simulation timed out after $limit s, see $out/sim.log"
+[ $status -ne 0 ] && fail "simulation exited with $status, see $out/sim.log"
+
+# VERDICT
+summary=$(grep -m 1 '^FOURSTATE_SUMMARY' "$out/sim.log")
+[ -n "$summary" ] || fail "bench ended without a summary, see $out/sim.log"
+field() {
+  echo "$summary" | sed -n "s/.* $1=\([0-9]*\).*/\1/p"
+}
+core=$(field core_cycles)
+cfg=$(field cfg_cycles)
+tdo=$(field tdo_checks)
+unknown=$(field unknown_outputs)
+offer=$(field offer)
+errors=$(field errors)
+[ -n "$core" ] && [ -n "$cfg" ] && [ -n "$tdo" ] && [ -n "$unknown" ] && [ -n "$offer" ] && [ -n "$errors" ] \
+  || fail "unreadable summary: $summary"
+
+measured="$core clk_core, $cfg clk_cfg and $tdo tck Shift-DR edges after reset"
+if [ "$unknown" -ne 0 ]; then
+  signals=$(grep '^FOURSTATE_UNKNOWN' "$out/sim.log" | awk '{printf "%s%s (%s, %s)", sep, $2, $3, $4; sep=", "}')
+  fail "$unknown of 11 control outputs unknown over $measured: $signals"
+fi
+[ "$errors" -eq 0 ] || fail "$errors bench transfers went wrong over $measured, see $out/sim.log"
+[ "$offer" -eq 1 ] || fail "no offer on cor_valid within $cycles clk_core cycles, so the link registers behind the clock gate were not exercised"
+[ "$tdo" -gt 0 ] || fail "tdo was never checked in Shift-DR"
+[ "$core" -ge 200 ] && [ "$cfg" -ge 100 ] || fail "too few cycles checked: $measured"
+echo "FOURSTATE PASS 11 control outputs known on all $measured, with one offer held on cor_valid"
