@@ -145,7 +145,9 @@ Constant  Value  Meaning
 ========  =====  ================================================================
 D_FFT     22     valid cycles from sample u of a frame in the FFT input register to
                  output position u of that frame (15 delay-line words and 7 registers)
-D_CLOSE   tbd    cycles from that sample at the pins to the SRAM write of bin 15
+D_CLOSE   12     cycles from that sample at the pins to the SRAM write of bin 15 (the top's
+                 input register, the partition's input register and 10 cycles from the
+                 reorder read port to the write)
 ========  =====  ================================================================
 
 Corrector link
