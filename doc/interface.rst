@@ -63,9 +63,9 @@ Offset  Name        Type  Fields                                                
 0x0008  STATUS      mix   see below                                               see below
 0x000C  IRQ_MASK    RW    [11:4] one bit per sticky STATUS bit                    0
 0x0010  MAP         RW    [7:0] map[j] in bits 2j+1:2j                            0x1B
-0x0014  WINDOW      RW    [7:0] W, frames per window, 16 to 255                   16
+0x0014  WINDOW      RW    [7:0] W, frames per window, 32 to 255                   32
 0x0018  SHIFT       RW    [3:0] product shift                                     4
-0x001C  HIST        RW    [3:0] H, windows summed per job, 1 to 14                4
+0x001C  HIST        RW    [4:0] H, windows summed per job, 1 to 30                4
 0x0020  EDGE        RW    [31:0] edge limit in Q30, unsigned                      0x04000000
 0x0024  JOBS        RO    [31:0] jobs ended since start                           0
 0x0028  UPDATES     RO    [31:0] offers transferred since start                   0
@@ -94,8 +94,8 @@ Write                                    Refused with SLVERR, nothing changes, w
 =======================================  =========================================
 MAP, WINDOW, SHIFT, HIST, EDGE, BASIS    CTRL.enable or busy is 1
 MAP                                      the value is not an involution
-WINDOW                                   W < 16 (a window must last 256 cycles)
-HIST                                     H = 0 or H > 14
+WINDOW                                   W < 32 (a window must last 256 cycles)
+HIST                                     H = 0 or H > 30
 CTRL with enable = 1                     busy, mbist_running or basis_stale is 1 (an
                                          MBIST request in the same cycle is refused
                                          and the accepted enable write wins)
@@ -134,18 +134,18 @@ test that needs a defined first sample holds the valids low during that time.
 Window close
 ~~~~~~~~~~~~
 
-Window ``w`` of a run (counted from 0) closes when bin 15 of its last frame is written to
+Window ``w`` of a run (counted from 0) closes when bin 7 of its last frame is written to
 the statistics SRAMs. That happens ``D_CLOSE`` cycles after the cycle in which valid sample
-number ``16 W (w + 1) + 15 + D_FFT`` of the run is at the carrier input pins. With
+number ``8 W (w + 1) + 7 + D_FFT`` of the run is at the carrier input pins. With
 continuous valid this is a fixed time; each cycle without valid in between delays it by
 one cycle.
 
 ========  =====  ================================================================
 Constant  Value  Meaning
 ========  =====  ================================================================
-D_FFT     22     valid cycles from sample u of a frame in the FFT input register to
-                 output position u of that frame (15 delay-line words and 7 registers)
-D_CLOSE   12     cycles from that sample at the pins to the SRAM write of bin 15 (the top's
+D_FFT     13     valid cycles from sample u of a frame in the FFT input register to
+                 output position u of that frame (7 delay-line words and 6 registers)
+D_CLOSE   12     cycles from that sample at the pins to the SRAM write of bin 7 (the top's
                  input register, the partition's input register and 10 cycles from the
                  reorder read port to the write)
 ========  =====  ================================================================
@@ -190,7 +190,7 @@ All partition ports are synchronous to clk_core and registered on both sides, ex
 Port                                 Dir   Edge   Meaning
 ===================================  ====  =====  =================================================
 in_valid, in_i[11:0], in_q[11:0]     in    west   sample from the top's input register
-xo_valid, xo_first, xo_last,         out   north  sent stream (S1), bin (16 - k) mod 16
+xo_valid, xo_first, xo_last,         out   north  sent stream (S1), bin (8 - k) mod 8
 xo_i[15:0], xo_q[15:0]
 xi_valid, xi_first, xi_last,         in    north  received stream (S4)
 xi_i[15:0], xi_q[15:0]
@@ -198,7 +198,7 @@ st_req, st_addr[7:0]                 in    north  statistics read request at {sl
 st_gnt                               out   north  a request two cycles later will be served
 st_rvalid, st_rdata[95:0]            out   north  three cycles after the request:
                                                   [95:64] cross I, [63:32] cross Q, [31:0] power
-win_done, win_slot[3:0]              out   north  pulse when a window has closed, and its slot
+win_done, win_slot[4:0]              out   north  pulse when a window has closed, and its slot
 clk_core                             in    north  clock
 rst_n                                in    north  synchronous reset, active low
 start                                in    north  one-cycle start pulse

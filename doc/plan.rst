@@ -36,11 +36,13 @@ read data is registered, and read data is X in the cycle after a cycle with ``ce
 Size
 ----
 
-SUBBANDS (``N``) is 16, as planned, and HISTORY is ``256 / N = 16`` windows, so both
-statistics SRAMs are 256 words deep at address ``{slot[3:0], k[3:0]}``. The top's point
-map and statistics read are written for ``N = 16`` and the top stops elaboration on any
-other value. The first synthesis of each level records its cell count in the run table,
-together with the check of whether another ``N`` would come nearer 25,000 instances.
+SUBBANDS (``N``) was planned at 16 and may be set from 8 to 32 to come nearest the
+planned 25,000 instances of a partition. The first synthesis of the partition gave 26,257
+cells at ``N = 8``, 33,795 at ``N = 16`` and 51,674 at ``N = 32``, before taps, scan and
+the clock tree, so ``N`` is 8. HISTORY is ``256 / N = 32`` windows, so both statistics
+SRAMs stay 256 words deep, at address ``{slot[4:0], k[2:0]}``. The partition's RTL takes
+any power of two from 8 to 32. The top's point map and statistics read are written for
+``N = 8``.
 
 Numbers
 -------
@@ -153,7 +155,7 @@ delays the close of that window by the length of the gap.
 FFT (``carrier_fft``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-The FFT is a radix-2^2 single-path delay-feedback pipeline of ``L = log2 N = 4``
+The FFT is a radix-2^2 single-path delay-feedback pipeline of ``L = log2 N = 3``
 butterfly stages, one sample per valid cycle, with bit-reversed output. The definition
 below is exact, and the reference model follows it bit for bit.
 
@@ -168,14 +170,15 @@ below is exact, and the reference model follows it bit for bit.
   ``(re, im) -> (im, -re)``.
 * Twiddle: after each odd stage ``s + 1`` that closes a pair with ``M = N >> s > 4``,
   output position ``u`` of each block of ``M`` is multiplied by ``W_M^(i1 * r)``, where
-  ``i1 = u mod (M/4)`` and ``r = (0, 2, 1, 3)[u div (M/4)]``. For ``N = 16`` this is one
-  twiddle multiplier after stage 1, with ``M = 16``.
+  ``i1 = u mod (M/4)`` and ``r = (0, 2, 1, 3)[u div (M/4)]``. For ``N = 8`` this is one
+  twiddle multiplier after stage 1, with ``M = 8``, and stage 2 is a plain radix-2
+  butterfly without rotation.
 * Twiddle values: ``T(m, M) = (round(16384 cos(2 pi m / M)), round(-16384 sin(2 pi m / M)))``
   with ``round(x) = floor(x + 0.5)``. Every ``W_M`` needed is a power of ``W_32``, so the
   RTL holds the 32-entry table of ``T(m, 32)``.
 * Complex multiply: ``re = rsr(ar tr - ai ti, 14)``, ``im = rsr(ar ti + ai tr, 14)``,
   pipelined three deep.
-* Output: position ``u`` of a frame holds bin ``bitrev4(u)``, 16 bits per component.
+* Output: position ``u`` of a frame holds bin ``bitrev3(u)``, 16 bits per component.
   The result is ``X[k] = (8 / N) sum x[n] W_N^(nk)`` with rounding at every stage.
 
 Range: the input magnitude is at most ``16384 sqrt(2) = 23170.5``. A butterfly output is
@@ -189,7 +192,7 @@ Reorder buffer (``carrier_reorder``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two banks of ``N`` words of 32 bits in flip-flops. Frame ``f`` is written into bank
-``f mod 2`` at address ``bitrev4(u)``. In the same valid cycles, the previous frame is
+``f mod 2`` at address ``bitrev3(u)``. In the same valid cycles, the previous frame is
 read from the other bank through two read ports:
 
 * own port: bin ``k`` at read step ``k = 0 .. N-1``;
@@ -265,13 +268,13 @@ Statistics (``carrier_stats``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =========  ==========  ===================================================
-SRAM       Macro       Word at ``{slot[3:0], k[3:0]}``
+SRAM       Macro       Word at ``{slot[4:0], k[2:0]}``
 =========  ==========  ===================================================
 cross      256x64      ``{cross_i[31:0], cross_q[31:0]}`` (I in bits 63:32)
 power      256x32      ``power[31:0]``
 =========  ==========  ===================================================
 
-The slot of window ``w`` (counted from 0 at start) is ``w mod 16``. ``win_done`` pulses
+The slot of window ``w`` (counted from 0 at start) is ``w mod 32``. ``win_done`` pulses
 for one cycle when bin ``N - 1`` of a window has been written, with ``win_slot`` holding
 that window's slot.
 
@@ -316,24 +319,26 @@ Response points
 
 The response has 64 points, 16 for each carrier, in frequency order from car0 (lowest) to
 car3. Point ``j`` of carrier ``c`` is global point ``g = 16c + j`` and lies at ``(j - 8)``
-sixteenths of the carrier's band from its centre. For ``N = 16`` it is bin
-``k = (j - 8) mod 16``.
+sixteenths of the carrier's band from its centre. For ``N = 8`` it is bin
+``k = floor((j - 8) / 2) mod 8``, so every bin gives two neighbouring points with the
+same value: bin ``k`` with signed index ``s`` (``k`` for ``k < 4``, else ``k - 8``) gives
+points ``j = 2s + 8`` and ``2s + 9``.
 
 Statistics read (``top_statrd``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A job works on the newest closed window. Let ``n`` be the number of windows closed since
-start and ``Hs = min(H, n)``, with H (HIST) from 1 to ``HISTORY - 2 = 14``. The job reads
-slots ``newest, newest - 1, ... newest - Hs + 1`` (mod 16) of every bin pair
-``(p, -p)`` for ``p = 0 .. 8``, from all four partitions at once. Pairs 0 and 8 hold one
+start and ``Hs = min(H, n)``, with H (HIST) from 1 to ``HISTORY - 2 = 30``. The job reads
+slots ``newest, newest - 1, ... newest - Hs + 1`` (mod 32) of every bin pair
+``(p, -p)`` for ``p = 0 .. 4``, from all four partitions at once. Pairs 0 and 4 hold one
 bin each. For each pair, each slot is read at bin ``p`` and then at bin ``-p``, and the
 values are summed into 38-bit registers per carrier and bin: ``C_c(b)`` (I and Q) and
-``P_c(b)``. A job makes ``16 Hs`` reads.
+``P_c(b)``. A job makes ``8 Hs`` reads.
 
 At most two windows close during the reads of a job, because a window lasts at least 256
-cycles and the read phase takes at most ``16 Hs + 2 x 16 <= 256`` cycles plus the
-hand-off waits described below, well under 480. With H at most HISTORY - 2, a slot that
-the job has still to read is therefore never overwritten.
+cycles and the read phase takes at most ``8 Hs + 2 x 8 <= 256`` cycles plus the hand-off
+waits described below, well under 480. With H at most HISTORY - 2, a slot that the job has
+still to read is therefore never overwritten.
 
 Solver (``top_solver``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,7 +353,8 @@ For each carrier ``c``, bin ``b`` of the pair and ``m = map[c]``:
   Q30, through a pipelined reciprocal.
 * Pair check: ``C_c(b)`` must equal ``C_m(-b)`` exactly, in both components.
 
-Each point is written to the history SRAM at ``{slot[1:0], g[5:0]}`` as
+Both points of the bin (``g = 16c + j`` for the two ``j`` of the bin) get the same
+``w`` and flag, and each is written to the history SRAM at ``{slot[1:0], g[5:0]}`` as
 ``{w_i[31:0], w_q[31:0]}``, where the slot is the job number since start mod 4.
 
 Edge check: for ``c = 0 .. 2``, ``|w_x(16c + 15) - w_x(16c + 16)|`` must not exceed
@@ -377,9 +383,9 @@ Job timing and busy
 The engine starts a job as soon as the last one has ended and a window has closed since
 that job started (or since start). The statistics read runs ahead of the solver by one
 pair through a double buffer, and the projection takes four cycles per point, so a job
-lasts about ``16 + 64 x 4 + 40 = 312`` cycles. A window that closes just after a job
+lasts about ``30 + 64 x 4 + 40 = 326`` cycles. A window that closes just after a job
 starts is first included in the next job, so the worst case from a window's close to the
-first offer of an update that started after it is about ``2 x 312 + 32 = 656`` cycles,
+first offer of an update that started after it is about ``2 x 326 + 16 = 668`` cycles,
 against the limit of 1,500. The bench reports this worst case over the virus run as
 ``FIGURE update_latency_cycles``.
 
@@ -403,7 +409,7 @@ one cycle after the transfer and the filter would take the same taps twice.
 After ``rst_core_n`` the link has forgotten its last bank, so its first offer also goes to
 the bank opposite ``cor_live_bank``. This is safe because the filter completes a bank
 switch within 256 clk_core cycles of a transfer (an integration requirement), and no
-offer can follow a reset by fewer than ``16 x 16 + 312`` cycles (a window and a job).
+offer can follow a reset by fewer than ``256 + 326`` cycles (a window and a job).
 
 Configuration and MBIST arbitration (``top_axi``, ``top_tap``, ``top_mbist``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
