@@ -1,10 +1,15 @@
 import math
 
-N = 16
-HISTORY = 16
-STAGES = 4
+N = 8
+HISTORY = 256 // N
+STAGES = N.bit_length() - 1
+FRAME_SIZES = (8, 16, 32)
 CARRIERS = 4
-POINTS = CARRIERS * N
+CARRIER_POINTS = 16
+POINTS = CARRIERS * CARRIER_POINTS
+MIN_WINDOW = 256 // N           # a window lasts at least 256 cycles
+MAX_HIST = HISTORY - 2
+HIST_FIELD = 0x1F
 TAPS = 8
 BASIS_WORDS = 256
 SAMPLE_BITS = 12
@@ -61,8 +66,8 @@ def unpack_sample(word):
 
 # FFT
 
-def bitrev4(value):
-    return int("{:04b}".format(value)[::-1], 2)
+def bitrev(value, bits):
+    return int(format(value, "0%db" % bits)[::-1], 2)
 
 
 def twiddle_table():
@@ -86,7 +91,7 @@ def complex_multiply(value, twiddle):
 def butterfly(data, size):
     half = size // 2
     result = []
-    for base in range(0, N, size):
+    for base in range(0, len(data), size):
         upper = data[base:base + half]
         lower = data[base + half:base + size]
         result += [(rnd1(a[0] + b[0]), rnd1(a[1] + b[1])) for a, b in zip(upper, lower)]
@@ -117,31 +122,34 @@ def apply_twiddles(data, size):
 
 def fft_stages(x):
     """Every intermediate frame, in position order, from the scaled input to the output."""
-    if len(x) != N:
-        raise ValueError("a frame holds %d samples" % N)
+    size = len(x)
+    if size not in FRAME_SIZES:
+        raise ValueError("a frame holds 8, 16 or 32 samples, not %d" % size)
+    stages = size.bit_length() - 1
     for i, q in x:
         if not (fits(i, SAMPLE_BITS) and fits(q, SAMPLE_BITS)):
             raise ValueError("sample (%d, %d) is not 12-bit" % (i, q))
     data = [(i << 3, q << 3) for i, q in x]
     steps = [data]
-    for stage in range(STAGES):
-        size = N >> stage
-        data = butterfly(data, size)
+    for stage in range(stages):
+        block = size >> stage
+        data = butterfly(data, block)
         steps.append(data)
-        if stage % 2 == 0 and stage + 1 < STAGES:
-            data = rotate_minus_j(data, size)
+        if stage % 2 == 0 and stage + 1 < stages:
+            data = rotate_minus_j(data, block)
             steps.append(data)
-        if stage % 2 == 1 and N >> (stage - 1) > 4:
-            data = apply_twiddles(data, N >> (stage - 1))
+        if stage % 2 == 1 and block * 2 > 4:
+            data = apply_twiddles(data, block * 2)
             steps.append(data)
     return steps
 
 
 def fft_frame(x):
     output = fft_stages(x)[-1]
-    bins = [None] * N
+    bits = len(output).bit_length() - 1
+    bins = [None] * len(output)
     for position, value in enumerate(output):
-        bins[bitrev4(position)] = value
+        bins[bitrev(position, bits)] = value
     return bins
 
 
@@ -168,7 +176,7 @@ class Window(list):
         self.slot = index % HISTORY
 
     def address(self, k):
-        return (self.slot << 4) | k
+        return (self.slot << STAGES) | k
 
     def cross_word(self, c, k):
         cross_i, cross_q = self[c]["cross"][k]
@@ -192,11 +200,18 @@ def statistics_reads(newest, hs):
 # RESPONSE POINTS
 
 def point_bin(g):
-    return (g % N - 8) % N
+    return ((g % CARRIER_POINTS - 8) * N // CARRIER_POINTS) % N
 
 
 def point_carrier(g):
-    return g // N
+    return g // CARRIER_POINTS
+
+
+def bin_points(k):
+    """The points j of a carrier that bin k gives, in increasing order."""
+    signed = k if k < N // 2 else k - N
+    span = CARRIER_POINTS // N
+    return list(range(span * signed + 8, span * signed + 8 + span))
 
 
 # SOLVER
@@ -222,7 +237,7 @@ def solve_point(cross, denominator):
 
 def edge_error(w, flag, edge):
     for c in range(CARRIERS - 1):
-        left = N * c + N - 1
+        left = CARRIER_POINTS * c + CARRIER_POINTS - 1
         right = left + 1
         if flag[left] or flag[right]:
             continue
@@ -313,11 +328,11 @@ def map_write_ok(value, enable=False, busy=False):
 
 
 def window_write_ok(w, enable=False, busy=False):
-    return not (enable or busy) and (w & 0xFF) >= 16
+    return not (enable or busy) and (w & 0xFF) >= MIN_WINDOW
 
 
 def hist_write_ok(h, enable=False, busy=False):
-    return not (enable or busy) and 1 <= (h & 0xF) <= HISTORY - 2
+    return not (enable or busy) and 1 <= (h & HIST_FIELD) <= MAX_HIST
 
 
 # JOB AND TRACKER
@@ -345,16 +360,16 @@ class Job:
 
 class Tracker:
 
-    def __init__(self, map=RESET_MAP, window=16, shift=4, hist=4, edge=RESET_EDGE, basis=None):
+    def __init__(self, map=RESET_MAP, window=MIN_WINDOW, shift=4, hist=4, edge=RESET_EDGE, basis=None):
         # Any map is accepted so that a test can make the pair check fail. The MAP register
         # refuses a map that is not an involution.
         if len(map) != CARRIERS or any(m not in range(CARRIERS) for m in map):
             raise ValueError("map %r" % (map,))
-        if not 16 <= window <= 255:
+        if not MIN_WINDOW <= window <= 255:
             raise ValueError("window %d" % window)
         if not 0 <= shift <= 15:
             raise ValueError("shift %d" % shift)
-        if not 1 <= hist <= HISTORY - 2:
+        if not 1 <= hist <= MAX_HIST:
             raise ValueError("hist %d" % hist)
         if not 0 <= edge < (1 << 32):
             raise ValueError("edge %d" % edge)
@@ -399,7 +414,7 @@ class Tracker:
                     acc[x] = sat(term if first else acc[x] + term, 32)
         self.frames += 1
 
-        # Choice: the window closes with its last frame, although the RTL needs 16 + D_FFT more samples.
+        # Choice: the window closes with its last frame, although the RTL needs N + D_FFT more samples.
         if last:
             carriers = []
             for c in range(CARRIERS):
