@@ -1,0 +1,469 @@
+// Per-point image coefficient, pair check, history write and edge check.
+module top_solver (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   start,
+  input  logic                   job_start,
+  input  logic                   job_done,
+  input  logic [7:0]             cfg_map,
+  input  logic [31:0]            cfg_edge,
+  input  logic                   pair_ready,
+  output logic                   pair_load,
+  input  logic [3:0][1:0][37:0]  hold_cross_i,
+  input  logic [3:0][1:0][37:0]  hold_cross_q,
+  input  logic [3:0][1:0][37:0]  hold_power,
+  output logic                   his_req,
+  output logic [7:0]             his_addr,
+  output logic [63:0]            his_data,
+  output logic                   w_valid,      // w_value holds one component of point w_point
+  output logic                   w_is_q,
+  output logic [31:0]            w_value,
+  output logic [5:0]             w_point,
+  output logic                   flag_pair_err,
+  output logic                   flag_edge_err,
+  output logic                   flag_zero_den
+);
+
+  localparam int LAST_TOKEN = 37;
+
+  // POINT SEQUENCER
+  logic       run;
+  logic [1:0] phase;
+  logic [2:0] point;
+  logic [3:0] pair;
+  logic       two_bin;
+  logic       last_point;
+  logic       issue;
+
+  logic [LAST_TOKEN:1] token;   // token[n]: a point was issued n cycles ago
+
+  assign two_bin    = pair[2:0] != 3'd0;
+  assign last_point = two_bin ? (point == 3'd7) : (point == 3'd3);
+  assign pair_load  = !run && pair_ready;
+  assign issue      = run && (phase == 2'd0);
+
+  // The pair counter starts each job at 15 so that the first load makes it 0.
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      run   <= 1'b0;
+      phase <= '0;
+      point <= '0;
+      pair  <= 4'd15;
+    end else begin
+      if (job_start)
+        pair <= 4'd15;
+      if (pair_load) begin
+        run   <= 1'b1;
+        phase <= '0;
+        point <= '0;
+        pair  <= pair + 4'd1;
+      end else if (run) begin
+        phase <= phase + 2'd1;
+        if (phase == 2'd3) begin
+          point <= point + 3'd1;
+          if (last_point)
+            run <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      token <= '0;
+    else
+      token <= {token[LAST_TOKEN-1:1], issue};
+  end
+
+  // OPERAND SELECT
+  // The own point is read from the hold buffer in phase 0 and its partner (map[c], -b)
+  // in phase 1, so one multiplexer serves both.
+  logic [1:0]  own_carrier;
+  logic        own_bin;
+  logic [1:0]  partner_carrier;
+  logic        partner_bin;
+  logic [1:0]  sel_carrier;
+  logic        sel_bin;
+  logic [37:0] sel_cross_i;
+  logic [37:0] sel_cross_q;
+  logic [37:0] sel_power;
+  logic [3:0]  own_column;
+
+  assign own_carrier     = two_bin ? point[2:1] : point[1:0];
+  assign own_bin         = two_bin && point[0];
+  assign partner_carrier = cfg_map[2*own_carrier +: 2];
+  assign partner_bin     = two_bin && !point[0];
+  assign sel_carrier     = phase[0] ? partner_carrier : own_carrier;
+  assign sel_bin         = phase[0] ? partner_bin : own_bin;
+  assign sel_cross_i     = hold_cross_i[sel_carrier][sel_bin];
+  assign sel_cross_q     = hold_cross_q[sel_carrier][sel_bin];
+  assign sel_power       = hold_power[sel_carrier][sel_bin];
+  assign own_column      = own_bin ? 4'd8 - pair : pair + 4'd8;
+
+  logic [37:0] own_cross_i;
+  logic [37:0] own_cross_q;
+  logic [37:0] own_power;
+  logic [5:0]  own_point;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      own_cross_i <= sel_cross_i;
+      own_cross_q <= sel_cross_q;
+      own_power   <= sel_power;
+      own_point   <= {own_carrier, own_column};
+    end
+  end
+
+  // DENOMINATOR AND PAIR CHECK
+  logic [38:0] denom;
+  logic        pair_bad;
+
+  always_ff @(posedge clk) begin
+    if (token[1]) begin
+      denom <= {own_power[37], own_power} + {sel_power[37], sel_power};
+    end
+  end
+
+  assign pair_bad = (sel_cross_i != own_cross_i) || (sel_cross_q != own_cross_q);
+
+  // NORMALIZE
+  logic [38:0] norm_upper;
+  logic [38:0] norm_upper_next;
+  logic [2:0]  shift_upper;
+  logic [2:0]  shift_upper_next;
+  logic        denom_zero;
+  logic [23:0] mant;
+  logic [5:0]  expo;
+  logic [38:0] norm_lower;
+  logic [2:0]  shift_lower;
+
+  always_comb begin
+    norm_upper_next  = denom;
+    shift_upper_next = '0;
+    if (norm_upper_next[38:7] == '0) begin
+      norm_upper_next     = {norm_upper_next[6:0], 32'd0};
+      shift_upper_next[2] = 1'b1;
+    end
+    if (norm_upper_next[38:23] == '0) begin
+      norm_upper_next     = {norm_upper_next[22:0], 16'd0};
+      shift_upper_next[1] = 1'b1;
+    end
+    if (norm_upper_next[38:31] == '0) begin
+      norm_upper_next     = {norm_upper_next[30:0], 8'd0};
+      shift_upper_next[0] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token[2]) begin
+      norm_upper  <= norm_upper_next;
+      shift_upper <= shift_upper_next;
+      denom_zero  <= denom == '0;
+    end
+  end
+
+  always_comb begin
+    norm_lower  = norm_upper;
+    shift_lower = '0;
+    if (norm_lower[38:35] == '0) begin
+      norm_lower     = {norm_lower[34:0], 4'd0};
+      shift_lower[2] = 1'b1;
+    end
+    if (norm_lower[38:37] == '0) begin
+      norm_lower     = {norm_lower[36:0], 2'd0};
+      shift_lower[1] = 1'b1;
+    end
+    if (!norm_lower[38]) begin
+      norm_lower     = {norm_lower[37:0], 1'b0};
+      shift_lower[0] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token[3]) begin
+      mant <= norm_lower[38:15];
+      expo <= 6'd38 - {shift_upper, shift_lower};
+    end
+  end
+
+  // SIDE CHAIN
+  // Stage k moves with divider unit k, so every point in flight keeps its own C and e.
+  logic [6:1][88:0] side;   // {cross_i, cross_q, point, zero, e}
+
+  for (genvar k = 1; k <= 6; k++) begin : g_side
+    logic        clk_side;
+    logic [88:0] side_in;
+    logic [88:0] side_stage;
+
+    if (k == 1) begin : g_first
+      assign side_in = {own_cross_i, own_cross_q, own_point, denom_zero, expo};
+    end else begin : g_next
+      assign side_in = side[k-1];
+    end
+
+    iqt_clkgate u_gate (
+      .clk     (clk),
+      .en      (token[4*k]),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (clk_side)
+    );
+
+    always_ff @(posedge clk_side) begin
+      side_stage <= side_in;
+    end
+
+    assign side[k] = side_stage;
+  end
+
+  // RECIPROCAL
+  // Restoring division of 2^47 - 1 by mant, one quotient bit per cycle. Unit k holds a
+  // point for four cycles and produces quotient bits 27-4k down to 24-4k.
+  logic [6:0][23:0] rem;
+  logic [6:0][23:0] div;
+  logic [83:0]      quotient;   // unit k at [2k(k-1) +: 4k]
+
+  assign rem[0] = 24'h7FFFFF;
+  assign div[0] = mant;
+
+  for (genvar k = 1; k <= 6; k++) begin : g_divider
+    localparam int BASE  = 2 * k * (k - 1);
+    localparam int WIDTH = 4 * k;
+
+    logic             load;
+    logic             active;
+    logic [23:0]      rem_in;
+    logic [23:0]      div_in;
+    logic [24:0]      trial;
+    logic [25:0]      diff;
+    logic             bit_out;
+    logic             clk_unit;
+    logic [23:0]      rem_stage;
+    logic [23:0]      div_stage;
+    logic [WIDTH-1:0] quotient_stage;
+
+    assign load    = token[4*k];
+    assign active  = token[4*k] || token[4*k+1] || token[4*k+2] || token[4*k+3];
+    assign rem_in  = load ? rem[k-1] : rem_stage;
+    assign div_in  = load ? div[k-1] : div_stage;
+    assign trial   = {rem_in, 1'b1};
+    assign diff    = {1'b0, trial} - {2'b00, div_in};
+    assign bit_out = !diff[25];
+
+    iqt_clkgate u_gate (
+      .clk     (clk),
+      .en      (active),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (clk_unit)
+    );
+
+    always_ff @(posedge clk_unit) begin
+      rem_stage <= bit_out ? diff[23:0] : trial[23:0];
+      div_stage <= div_in;
+    end
+
+    if (k == 1) begin : g_first
+      always_ff @(posedge clk_unit) begin
+        quotient_stage <= load ? {3'b000, bit_out} : {quotient_stage[WIDTH-2:0], bit_out};
+      end
+    end else begin : g_next
+      always_ff @(posedge clk_unit) begin
+        quotient_stage <= load ? {3'b000, quotient[BASE-WIDTH+4 +: WIDTH-4], bit_out}
+                               : {quotient_stage[WIDTH-2:0], bit_out};
+      end
+    end
+
+    assign rem[k]                  = rem_stage;
+    assign div[k]                  = div_stage;
+    assign quotient[BASE +: WIDTH] = quotient_stage;
+  end
+
+  // MULTIPLY OPERANDS
+  logic [23:0] mul_recip;
+  logic [37:0] mul_cross_i;
+  logic [37:0] mul_cross_q;
+  logic [5:0]  mul_point;
+  logic        mul_zero;
+  logic [5:0]  mul_expo;
+  logic        clk_mul;
+
+  iqt_clkgate u_gate_mul (
+    .clk     (clk),
+    .en      (token[28]),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (clk_mul)
+  );
+
+  always_ff @(posedge clk_mul) begin
+    mul_recip <= quotient[60 +: 24];
+    {mul_cross_i, mul_cross_q, mul_point, mul_zero, mul_expo} <= side[6];
+  end
+
+  // PRODUCT C * r
+  // Each cycle multiplies one component by one half of r, split again into two 38x6
+  // products to keep the stage short. Order: I low, I high, Q low, Q high.
+  logic               use_q;
+  logic               use_high;
+  logic signed [37:0] mul_x;
+  logic [11:0]        mul_half;
+  logic signed [43:0] part_low;
+  logic signed [43:0] part_high;
+  logic signed [49:0] half_product;
+  logic signed [49:0] low_keep;
+  logic signed [61:0] product;
+
+  assign use_q    = token[31] || token[32];
+  assign use_high = token[30] || token[32];
+  assign mul_x    = use_q ? mul_cross_q : mul_cross_i;
+  assign mul_half = use_high ? mul_recip[23:12] : mul_recip[11:0];
+
+  always_ff @(posedge clk) begin
+    part_low     <= mul_x * $signed({1'b0, mul_half[5:0]});
+    part_high    <= mul_x * $signed({1'b0, mul_half[11:6]});
+    half_product <= 50'(part_low) + (50'(part_high) <<< 6);
+    product      <= (62'(half_product) <<< 12) + 62'(low_keep);
+  end
+
+  always_ff @(posedge clk) begin
+    if (token[31] || token[33])
+      low_keep <= half_product;
+  end
+
+  // SHIFT AND SATURATE
+  // rsr(v, e - 6) is computed as (((v << 7) >>> e) + 1) >>> 1, which also covers e < 6.
+  logic [5:0]         sh_expo;
+  logic               sh_zero;
+  logic [5:0]         sh_point;
+  logic signed [68:0] scaled;
+  logic               scaled_fits;
+  logic signed [33:0] scaled_low;
+  logic               scaled_sign;
+  logic signed [34:0] rounded;
+  logic [31:0]        w_next;
+
+  always_ff @(posedge clk) begin
+    if (token[32]) begin
+      sh_expo  <= mul_expo;
+      sh_zero  <= mul_zero;
+      sh_point <= mul_point;
+    end
+  end
+
+  assign scaled = $signed({product, 7'd0}) >>> sh_expo;
+
+  always_ff @(posedge clk) begin
+    scaled_fits <= (&scaled[68:33]) || !(|scaled[68:33]);
+    scaled_sign <= scaled[68];
+    scaled_low  <= scaled[33:0];
+  end
+
+  assign rounded = ($signed({scaled_low[33], scaled_low}) + 35'sd1) >>> 1;
+
+  always_comb begin
+    if (sh_zero)
+      w_next = '0;
+    else if (!scaled_fits || rounded[34:31] != {4{rounded[34]}})
+      w_next = scaled_sign ? 32'h8000_0000 : 32'h7FFF_FFFF;
+    else
+      w_next = rounded[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    w_value <= w_next;
+  end
+
+  // OUTPUT POINT
+  logic        out_zero;
+  logic [31:0] w_i_keep;
+  logic [1:0]  job_slot;
+
+  always_ff @(posedge clk) begin
+    if (token[34]) begin
+      w_point  <= sh_point;
+      out_zero <= sh_zero;
+    end
+    if (token[35])
+      w_i_keep <= w_value;
+  end
+
+  assign w_valid = token[35] || token[37];
+  assign w_is_q  = token[37];
+
+  // HISTORY WRITE
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      job_slot <= '0;
+    else if (job_done)
+      job_slot <= job_slot + 2'd1;
+  end
+
+  assign his_req  = token[37];
+  assign his_addr = {job_slot, w_point};
+  assign his_data = {w_i_keep, w_value};
+
+  // EDGE CHECK
+  // Points 16c+15 (c = 0..2) are queued one component at a time and meet points 16c+16
+  // in the same order, so one subtractor serves all six comparisons.
+  logic [5:0][32:0]   edge_queue;   // {zero, w}
+  logic               edge_push;
+  logic               edge_pop;
+  logic signed [32:0] edge_diff;
+  logic               edge_check;
+  logic               edge_skip;
+  logic [31:0]        edge_mag;
+  logic               edge_check_mag;
+  logic               edge_skip_mag;
+  logic               clk_edge;
+
+  assign edge_push = (w_point[3:0] == 4'd15) && (w_point[5:4] != 2'd3);
+  assign edge_pop  = (w_point[3:0] == 4'd0) && (w_point[5:4] != 2'd0);
+
+  iqt_clkgate u_gate_edge (
+    .clk     (clk),
+    .en      (w_valid && (edge_push || edge_pop)),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (clk_edge)
+  );
+
+  always_ff @(posedge clk_edge) begin
+    edge_queue <= {{out_zero, w_value}, edge_queue[5:1]};
+  end
+
+  always_ff @(posedge clk) begin
+    edge_diff <= $signed({w_value[31], w_value}) - $signed({edge_queue[0][31], edge_queue[0][31:0]});
+    edge_skip <= out_zero || edge_queue[0][32];
+    edge_mag  <= edge_diff[32] ? 32'(-edge_diff) : edge_diff[31:0];
+    edge_skip_mag <= edge_skip;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      edge_check     <= 1'b0;
+      edge_check_mag <= 1'b0;
+    end else begin
+      edge_check     <= w_valid && edge_pop;
+      edge_check_mag <= edge_check;
+    end
+  end
+
+  // JOB FLAGS
+  always_ff @(posedge clk) begin
+    if (rst || start || job_start) begin
+      flag_pair_err <= 1'b0;
+      flag_edge_err <= 1'b0;
+      flag_zero_den <= 1'b0;
+    end else begin
+      if (token[1] && pair_bad)
+        flag_pair_err <= 1'b1;
+      if (token[3] && denom_zero)
+        flag_zero_den <= 1'b1;
+      if (edge_check_mag && !edge_skip_mag && edge_mag > cfg_edge)
+        flag_edge_err <= 1'b1;
+    end
+  end
+
+endmodule
