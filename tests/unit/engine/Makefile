@@ -1,5 +1,5 @@
-OUT  ?= /var/cache/whakatane-iqt/work/engine/unit
 ROOT := $(abspath ../../..)
+OUT  ?= $(ROOT)/build/unit/engine
 
 RTL := $(ROOT)/rtl/common/iqt_clkgate.sv \
        $(ROOT)/rtl/common/iqt_sram256x64.sv \

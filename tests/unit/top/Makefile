@@ -1,21 +1,9 @@
 ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/unit/top
-STANDIN ?= $(BUILD)/standin
 OBJ     := $(BUILD)/obj_smoke
 
 SOURCES := $(wildcard $(ROOT)/sim/*.sv) $(wildcard $(ROOT)/rtl/common/*.sv) \
            $(wildcard $(ROOT)/rtl/carrier/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv)
-
-# Units from other owners are replaced by local stand-ins until they exist.
-ifeq ($(wildcard $(ROOT)/rtl/carrier/iqt_carrier.sv),)
-SOURCES += $(STANDIN)/iqt_carrier.sv
-endif
-ifeq ($(wildcard $(ROOT)/rtl/carrier/carrier_mbist.sv),)
-SOURCES += $(STANDIN)/carrier_mbist.sv
-endif
-ifeq ($(wildcard $(ROOT)/rtl/top/top_engine.sv),)
-SOURCES += $(STANDIN)/top_engine.sv
-endif
 
 .PHONY: all run clean
 
