@@ -1,6 +1,6 @@
 // Per-bin window accumulators of cross term and power with the close write.
 module carrier_accum #(
-  parameter  int SUBBANDS = 16,
+  parameter  int SUBBANDS = 8,
   localparam int BIN_BITS = $clog2(SUBBANDS)
 ) (
   input  logic                clk,

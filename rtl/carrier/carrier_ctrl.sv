@@ -1,6 +1,6 @@
 // Frame and window counting at the reorder read port, and the exchange marker check.
 module carrier_ctrl #(
-  parameter  int SUBBANDS  = 16,
+  parameter  int SUBBANDS  = 8,
   localparam int BIN_BITS  = $clog2(SUBBANDS),
   localparam int SLOT_BITS = 8 - BIN_BITS
 ) (
@@ -54,8 +54,9 @@ module carrier_ctrl #(
   end
 
   // The window counter moves on before the closing frame reaches the SRAMs, so the write
-  // takes its slot from this copy. With two or more frames per window the copy changes
-  // again 16 read steps later at the earliest, which is longer than the pipeline.
+  // takes its slot from this copy. Bin N - 1 is written ten cycles after its read, and
+  // the copy changes again (W - 1) N + 1 read steps after that read at the earliest.
+  // Every legal window (W of 32 or more) leaves a wide margin at any N.
   always_ff @(posedge clk) begin
     if (read_valid && read_last)
       close_slot <= slot;

@@ -1,6 +1,6 @@
 // Radix-2^2 single-path delay-feedback FFT of one carrier, bit-reversed output.
 module carrier_fft #(
-  parameter int SUBBANDS = 16
+  parameter int SUBBANDS = 8
 ) (
   input  logic                        clk,
   input  logic                        rst,

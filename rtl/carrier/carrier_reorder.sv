@@ -1,6 +1,6 @@
 // Double-banked reorder buffer from bit-reversed FFT order to own and mirror bin order.
 module carrier_reorder #(
-  parameter int SUBBANDS = 16
+  parameter int SUBBANDS = 8
 ) (
   input  logic                        clk,
   input  logic                        rst,

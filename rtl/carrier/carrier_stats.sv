@@ -1,6 +1,6 @@
 // Statistics SRAMs with the window-close write and the granted read port.
 module carrier_stats #(
-  parameter  int SUBBANDS  = 16,
+  parameter  int SUBBANDS  = 8,
   localparam int BIN_BITS  = $clog2(SUBBANDS),
   localparam int SLOT_BITS = 8 - BIN_BITS
 ) (

@@ -1,6 +1,6 @@
 // Cross term and power of one bin pair, six 16x16 products over three register stages.
 module carrier_xcorr #(
-  parameter  int SUBBANDS = 16,
+  parameter  int SUBBANDS = 8,
   localparam int BIN_BITS = $clog2(SUBBANDS)
 ) (
   input  logic                clk,

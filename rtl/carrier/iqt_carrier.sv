@@ -1,6 +1,6 @@
 // Carrier partition from samples to window statistics, with its exchange registers.
 module iqt_carrier #(
-  parameter  int SUBBANDS  = 16,
+  parameter  int SUBBANDS  = 8,
   localparam int BIN_BITS  = $clog2(SUBBANDS),
   localparam int SLOT_BITS = 8 - BIN_BITS
 ) (

@@ -2,6 +2,12 @@
 
 module tb_carrier;
 
+  localparam int N          = 8;        // default SUBBANDS of iqt_carrier
+  localparam int BIN_BITS   = $clog2(N);
+  localparam int SLOT_BITS  = 8 - BIN_BITS;
+  localparam int SLOTS      = 256 / N;
+  localparam int D_FFT      = 13;       // valid cycles, FFT input register to output position
+  localparam int D_CLOSE    = 11;       // partition pins to SRAM write, one less than at the top
   localparam int D_WRITE    = 10;       // reorder read to SRAM write cycle
   localparam int MAX_CYCLES = 60000;
   localparam int MARCH_OPS  = 10 * 256;
@@ -29,8 +35,8 @@ module tb_carrier;
   logic        st_rvalid;
   logic [95:0] st_rdata;
   logic        win_done;
-  logic [3:0]  win_slot;
-  logic [7:0]  cfg_win_frames = 8'd16;
+  logic [SLOT_BITS-1:0] win_slot;
+  logic [7:0]  cfg_win_frames = 8'd32;
   logic [3:0]  cfg_shift = 4'd4;
   logic        status;
   logic        mbist_start = 1'b0;
@@ -95,6 +101,9 @@ module tb_carrier;
   int reads_ignored = 0;
   int writes_seen = 0;
   int windows_closed = 0;
+  int wrapped_closes = 0;
+  int close_times_checked = 0;
+  int sample_count = 0;
   int grants_withheld = 0;
   int saturated_high = 0;
   int saturated_low = 0;
@@ -125,7 +134,7 @@ module tb_carrier;
 
   write_t      pending[$];
   response_t   responses[$];
-  longint      acc [3][16];
+  longint      acc [3][N];
   logic [95:0] memory [256];
   bit          written [256];
   bit          gnt_at [MAX_CYCLES];
@@ -133,12 +142,13 @@ module tb_carrier;
   logic [7:0]  addr_at [MAX_CYCLES];
   bit          rst_at [MAX_CYCLES];
   bit          start_at [MAX_CYCLES];
+  int          sample_cycle [MAX_CYCLES];
   int          close_at = -10;
   int          close_slot_seen = 0;
   int          frame = 0;
   int          window = 0;
   int          step = 0;
-  int          model_frames = 16;
+  int          model_frames = 32;
   int          model_shift = 4;
   bit          expect_xo = 1'b0;
   bit          expect_first;
@@ -169,6 +179,7 @@ module tb_carrier;
     longint sent_q;
     longint term [3];
     bit     last;
+    int     sample;
     write_t entry;
 
     own_i = longint'($signed(dut.read_own_i));
@@ -190,9 +201,24 @@ module tb_carrier;
         acc[n][step] = sat32(acc[n][step] + term[n]);
     end
 
+    // Bin N - 1 of a window is written D_CLOSE cycles after sample
+    // N W (w + 1) + N - 1 + D_FFT of the run was at the pins.
+    if (last && step == N - 1) begin
+      sample = N * model_frames * (window + 1) + N - 1 + D_FFT;
+      if (sample >= sample_count)
+        fail_check($sformatf("window %0d closes before sample %0d has arrived", window, sample));
+      else if (cycle + D_WRITE != sample_cycle[sample] + D_CLOSE)
+        fail_check($sformatf("window %0d closes %0d cycles after sample %0d, expected %0d",
+                             window, cycle + D_WRITE - sample_cycle[sample], sample, D_CLOSE));
+      else
+        close_times_checked++;
+      if (window >= SLOTS)
+        wrapped_closes++;
+    end
+
     if (last) begin
       entry.due = cycle + D_WRITE;
-      entry.addr = (window % 16) * 16 + step;
+      entry.addr = (window % SLOTS) * N + step;
       entry.cross_i = acc[0][step][31:0];
       entry.cross_q = acc[1][step][31:0];
       entry.power = acc[2][step][31:0];
@@ -205,7 +231,7 @@ module tb_carrier;
     expect_xo_i = dut.read_sent_i;
     expect_xo_q = dut.read_sent_q;
 
-    if (step == 15) begin
+    if (step == N - 1) begin
       step = 0;
       if (last) begin
         frame = 0;
@@ -273,6 +299,7 @@ module tb_carrier;
       fail_check("input register took a valid during reset");
 
     if (reset_now) begin
+      sample_count = 0;
       pending.delete();
       responses.delete();
       expect_xo = 1'b0;
@@ -292,9 +319,9 @@ module tb_carrier;
         writes_seen++;
         if (cycle >= 3 && gnt_at[cycle - 3])
           fail_check("st_gnt was 1 three cycles before a close write");
-        if (entry.addr % 16 == 15) begin
+        if (entry.addr % N == N - 1) begin
           close_at = cycle;
-          close_slot_seen = entry.addr / 16;
+          close_slot_seen = entry.addr / N;
         end
       end else if (dut.write_en) begin
         fail_check("unexpected close write");
@@ -336,7 +363,7 @@ module tb_carrier;
         fail_check("unexpected st_rvalid");
       end
 
-      // Window done follows the write of bin 15
+      // Window done follows the write of bin N - 1
       if (win_done) begin
         if (close_at != cycle - 1)
           fail_check("win_done without a close");
@@ -366,6 +393,14 @@ module tb_carrier;
 
       if (start)
         model_restart();
+
+      // Samples of the run at the pins, counted from the one in the cycle of start
+      if (start)
+        sample_count = 0;
+      if (in_valid) begin
+        sample_cycle[sample_count] = cycle;
+        sample_count++;
+      end
     end
 
     // March C- operations on the collars
@@ -411,7 +446,7 @@ module tb_carrier;
         if ((grant_seen && dice < 60) || (!grant_seen && dice < 15)) begin
           st_req <= 1'b1;
           if (dice % 2 == 0)
-            st_addr <= {4'(close_slot_seen), 4'($urandom_range(15))};
+            st_addr <= {SLOT_BITS'(close_slot_seen), BIN_BITS'($urandom_range(N - 1))};
           else
             st_addr <= 8'($urandom);
         end
@@ -550,6 +585,11 @@ module tb_carrier;
 
   // SEQUENCE
   initial begin
+    if (dut.SUBBANDS != N)
+      $fatal(1, "iqt_carrier runs at SUBBANDS = %0d, the testbench is written for %0d", dut.SUBBANDS, N);
+  end
+
+  initial begin
     int seed;
     logic [1:0] expected_fail;
     if (!$value$plusargs("seed=%d", seed))
@@ -570,20 +610,21 @@ module tb_carrier;
     repeat (3) @(negedge clk_core);
 
     if (!$test$plusargs("mbist_only")) begin
-      // W = 16 and shift 4 with random samples and gaps in valid
-      pulse_start(8'd16, 4'd4);
+      // W = 32 and shift 4 with random samples and gaps in valid
+      pulse_start(8'd32, 4'd4);
       request_mode = REQUESTS_RANDOM;
-      run_samples(16 * 16 * 7 + 123, 92, 1'b0);
+      run_samples(N * 32 * 7 + 123, 92, 1'b0);
 
       // Restart under traffic, then run past the slot wrap
-      pulse_start(8'd16, 4'd4);
-      run_samples(16 * 16 * 20, 95, 1'b0);
+      pulse_start(8'd32, 4'd4);
+      run_samples(N * 32 * (SLOTS + 4), 95, 1'b0);
       read_back_all();
 
-      // Large constant bins with shift 0 drive the accumulators into saturation
+      // Large constant bins with shift 0 drive the accumulators into saturation. The
+      // level changes every 320 samples, which is one window of 40 frames.
       request_mode = REQUESTS_RANDOM;
-      pulse_start(8'd20, 4'd0);
-      run_samples(16 * 20 * 6 + 40, 100, 1'b1);
+      pulse_start(8'd40, 4'd0);
+      run_samples(N * 40 * 6 + 40, 100, 1'b1);
       read_back_all();
       in_valid = 1'b0;
 
@@ -591,8 +632,14 @@ module tb_carrier;
                windows_closed, writes_seen, reads_served, reads_checked, reads_ignored);
       $display("grants withheld without a write %0d, saturations %0d high %0d low",
                grants_withheld, saturated_high, saturated_low);
-      if (windows_closed < 30)
+      $display("close times checked %0d (D_FFT %0d, D_CLOSE %0d from the partition pins), closes after the slot wrap %0d",
+               close_times_checked, D_FFT, D_CLOSE, wrapped_closes);
+      if (windows_closed < 40)
         fail_check("too few windows closed");
+      if (close_times_checked < windows_closed)
+        fail_check("too few close times checked");
+      if (wrapped_closes == 0)
+        fail_check("slot counter never wrapped");
       if (reads_checked < 1000 || reads_ignored == 0)
         fail_check("too few reads checked");
       if (saturated_high == 0 || saturated_low == 0)

@@ -8,13 +8,12 @@ from pathlib import Path
 
 import numpy as np
 
-N = 16
-STAGES = 4
-D_FFT = 7                  # last sample of a frame to position 0 of that frame
-TOTAL = N - 1 + D_FFT      # sample u to output position u
+N = 8
+STAGES = 3
+D_FFT = 13                 # valid cycles from sample u to output position u
 RANGE = 23200
 
-RTL = Path(__file__).resolve().parents[3] / "rtl" / "carrier" / "carrier_fft.sv"
+RTL = Path(__file__).resolve().parents[3] / "rtl" / "carrier"
 
 
 # NUMBERS
@@ -38,11 +37,13 @@ def bitrev(value, bits=STAGES):
 
 # REFERENCE
 # Block form of the definition in the design plan, section "FFT (carrier_fft)". It shares
-# nothing with the streaming structure of the RTL. Returns the N output positions and the
-# largest component seen on the way.
+# nothing with the streaming structure of the RTL. Returns the N output positions, the
+# largest component seen on the way and the number of twiddle products that sit exactly
+# on a rounding tie.
 def fft_positions(samples):
     x = [(i << 3, q << 3) for i, q in samples]
     peak = max(max(abs(re), abs(im)) for re, im in x)
+    ties = 0
     for s in range(STAGES):
         size = N >> s
         y = []
@@ -69,25 +70,43 @@ def fft_positions(samples):
                 exponent = (u % quarter) * (0, 2, 1, 3)[u // quarter]
                 tr, ti = twiddle(exponent, size)
                 assert (tr, ti) == twiddle(exponent * 32 // size, 32)
-                y.append((rsr(ar * tr - ai * ti, 14), rsr(ar * ti + ai * tr, 14)))
+                mix_re = ar * tr - ai * ti
+                mix_im = ar * ti + ai * tr
+                ties += (mix_re % 16384 == 8192) + (mix_im % 16384 == 8192)
+                y.append((rsr(mix_re, 14), rsr(mix_im, 14)))
             x = y
             peak = max(peak, max(max(abs(re), abs(im)) for re, im in x))
-    return x, peak
+    return x, peak, ties
 
 
 def fft_bins(samples):
-    positions, peak = fft_positions(samples)
+    positions, peak, ties = fft_positions(samples)
     bins = [None] * N
     for u, value in enumerate(positions):
         bins[bitrev(u)] = value
-    return bins, peak
+    return bins, peak, ties
 
 
-# TABLE IN THE RTL
+# DEFAULTS AND TABLE IN THE RTL
+# The testbench takes both units at their default SUBBANDS, which must be this N.
+def check_default():
+    pattern = re.compile(r"parameter\s+int\s+SUBBANDS\s*=\s*(\d+)")
+    ok = True
+    for name in ("carrier_fft.sv", "carrier_reorder.sv"):
+        match = pattern.search((RTL / name).read_text())
+        if not match or int(match.group(1)) != N:
+            print("FAIL default: %s has SUBBANDS = %s, the check is written for %d"
+                  % (name, match.group(1) if match else "none", N))
+            ok = False
+    if ok:
+        print("PASS default: SUBBANDS = %d in carrier_fft and carrier_reorder" % N)
+    return ok
+
+
 def check_table():
     entries = {}
     pattern = re.compile(r"5'd(\d+):\s*twiddle_rom\s*=\s*\{(-?)16'sd(\d+),\s*(-?)16'sd(\d+)\}")
-    for match in pattern.finditer(RTL.read_text()):
+    for match in pattern.finditer((RTL / "carrier_fft.sv").read_text()):
         m = int(match.group(1))
         re_part = int(match.group(3)) * (-1 if match.group(2) else 1)
         im_part = int(match.group(5)) * (-1 if match.group(4) else 1)
@@ -119,8 +138,22 @@ def frame_set(rng):
         sign_i = [rng.choice((-2048, 2047)) for _ in range(N)]
         sign_q = [rng.choice((-2048, 2047)) for _ in range(N)]
         frames.append(list(zip(sign_i, sign_q)))
-    while len(frames) < 64:
+    while len(frames) < 128:
         frames.append([(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(N)])
+
+    # Random data rarely puts a twiddle product on a rounding tie, so such frames are
+    # searched for and placed early, where the first run passes them.
+    tie_frames = []
+    ties = 0
+    for _ in range(100000):
+        if ties >= 4:
+            break
+        frame = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(N)]
+        found = fft_positions(frame)[2]
+        if found:
+            tie_frames.append(frame)
+            ties += found
+    frames[8:8] = tie_frames
     return frames
 
 
@@ -129,8 +162,8 @@ def generate(build):
     frames = frame_set(rng)
 
     # runs: (frames, probability of adv, restart, restart cycles, adv during restart)
-    runs = [(26, 0.7, "clear", 1, 0), (22, 1.0, "clear", 1, 1), (17, 0.4, "clear", 2, 1),
-            (12, 0.8, "rst", 2, 1)]
+    runs = [(52, 0.7, "clear", 1, 0), (44, 1.0, "clear", 1, 1), (34, 0.4, "clear", 2, 1),
+            (24, 0.8, "rst", 2, 1)]
     lines = ["1 0 0 0 0"] * 3
     next_frame = 0
     for count, density, restart, restart_cycles, restart_adv in runs:
@@ -156,15 +189,18 @@ def generate(build):
 
 # CHECK
 def check(build):
-    ok = check_table()
+    ok = check_default()
+    ok = check_table() and ok
 
     rng = random.Random(1)
     frames = frame_set(rng)
     worst = 0
     peak = 0
+    ties = 0
     for samples in frames:
-        bins, frame_peak = fft_bins(samples)
+        bins, frame_peak, frame_ties = fft_bins(samples)
         peak = max(peak, frame_peak)
+        ties += frame_ties
         exact = np.fft.fft(np.array([complex(i, q) for i, q in samples])) * 8 / N
         worst = max(worst, max(max(abs(b[0] - e.real), abs(b[1] - e.imag)) for b, e in zip(bins, exact)))
     if worst > 4:
@@ -177,6 +213,11 @@ def check(build):
         ok = False
     else:
         print("PASS range: largest component %d" % peak)
+    if ties < 4:
+        print("FAIL rounding: %d twiddle products on a tie in the frame set" % ties)
+        ok = False
+    else:
+        print("PASS rounding: %d twiddle products on a tie in the frame set" % ties)
 
     stimulus = [list(map(int, line.split())) for line in (build / "stimulus.txt").read_text().split("\n") if line]
     log = [list(map(int, line.split())) for line in (build / "trace.txt").read_text().split("\n") if line]
@@ -193,6 +234,7 @@ def check(build):
     run_samples = []
     expected = {}
     counts = {"fft": 0, "reorder": 0}
+    first_output = {}
     errors = []
 
     def expect(frame, k):
@@ -211,15 +253,17 @@ def check(build):
             break
 
         if live and not rst:
-            want_valid = adv and n >= TOTAL
+            if out_valid and run not in first_output:
+                first_output[run] = n
+            want_valid = adv and n >= D_FFT
             if out_valid != want_valid:
                 errors.append("cycle %d: out_valid %d, expected %d (n = %d)" % (cycle, out_valid, want_valid, n))
-            want_rd = adv and n >= TOTAL + N
+            want_rd = adv and n >= D_FFT + N
             if rd_valid != want_rd:
                 errors.append("cycle %d: rd_valid %d, expected %d (n = %d)" % (cycle, rd_valid, want_rd, n))
             if out_valid and want_valid:
                 counts["fft"] += 1
-                frame, u = divmod(n - TOTAL, N)
+                frame, u = divmod(n - D_FFT, N)
                 if out_pos != u:
                     errors.append("cycle %d: out_pos %d, expected %d" % (cycle, out_pos, u))
                 want = expect(frame, bitrev(u))
@@ -228,7 +272,7 @@ def check(build):
                                   % (cycle, run, frame, u, out_i, out_q, want))
             if rd_valid and want_rd:
                 counts["reorder"] += 1
-                frame, k = divmod(n - TOTAL - N, N)
+                frame, k = divmod(n - D_FFT - N, N)
                 if rd_k != k:
                     errors.append("cycle %d: rd_k %d, expected %d" % (cycle, rd_k, k))
                 want_own = expect(frame, k)
@@ -260,6 +304,15 @@ def check(build):
         return False
     print("PASS stream: %d FFT outputs and %d reorder reads bit-exact over %d runs"
           % (counts["fft"], counts["reorder"], run))
+
+    # Output position 0 of the first frame meets sample D_FFT in the input register.
+    latencies = sorted(set(first_output.values()))
+    if len(first_output) != run or latencies != [D_FFT]:
+        print("FAIL latency: first output after %s valid cycles in %d of %d runs"
+              % (latencies, len(first_output), run))
+        return False
+    print("PASS latency: D_FFT = %d valid cycles from sample u to output position u in all %d runs"
+          % (D_FFT, run))
     return ok
 
 

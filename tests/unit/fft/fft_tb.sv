@@ -2,7 +2,8 @@
 
 module fft_tb;
 
-  localparam int N = 16;
+  localparam int N        = 8;
+  localparam int POS_BITS = $clog2(N);
 
   logic                clk = 1'b0;
   logic                rst;
@@ -12,18 +13,20 @@ module fft_tb;
   logic signed [11:0]  in_q;
 
   logic                out_valid;
-  logic [3:0]          out_pos;
+  logic [POS_BITS-1:0] out_pos;
   logic signed [15:0]  out_i;
   logic signed [15:0]  out_q;
   logic                rd_valid;
-  logic [3:0]          rd_k;
+  logic [POS_BITS-1:0] rd_k;
   logic signed [15:0]  own_i;
   logic signed [15:0]  own_q;
   logic signed [15:0]  sent_i;
   logic signed [15:0]  sent_q;
 
   // DUT
-  carrier_fft #(.SUBBANDS(N)) u_fft (
+  // Both units run at their default SUBBANDS. A default other than N breaks the port
+  // widths, which Verilator rejects.
+  carrier_fft u_fft (
     .clk       (clk),
     .rst       (rst),
     .clear     (clear),
@@ -37,7 +40,7 @@ module fft_tb;
     .out_q     (out_q)
   );
 
-  carrier_reorder #(.SUBBANDS(N)) u_reorder (
+  carrier_reorder u_reorder (
     .clk      (clk),
     .rst      (rst),
     .clear    (clear),
