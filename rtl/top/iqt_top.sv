@@ -95,7 +95,7 @@ module iqt_top (
   logic [3:0]   part_st_rvalid;
   logic [383:0] part_st_rdata;
   logic         part_win_done;
-  logic [3:0]   part_win_slot;
+  logic [4:0]   part_win_slot;
   logic [3:0]   part_status;
   logic [3:0]   part_mbist_done;
   logic [7:0]   part_mbist_fail;
@@ -103,7 +103,7 @@ module iqt_top (
   logic [3:0]   st_rvalid;
   logic [383:0] st_rdata;
   logic         win_done;
-  logic [3:0]   win_slot;
+  logic [4:0]   win_slot;
   logic [3:0]   align_err;
 
   logic [3:0]   scan_chain [3];
@@ -113,14 +113,14 @@ module iqt_top (
   logic [7:0]   cfg_map;
   logic [7:0]   cfg_window;
   logic [3:0]   cfg_shift;
-  logic [3:0]   cfg_hist;
+  logic [4:0]   cfg_hist;
   logic [31:0]  cfg_edge;
   logic         core_enable;
   logic         core_start;
   logic [7:0]   core_map;
   logic [7:0]   core_window;
   logic [3:0]   core_shift;
-  logic [3:0]   core_hist;
+  logic [4:0]   core_hist;
   logic [31:0]  core_edge;
   logic         core_busy;
 

@@ -29,7 +29,7 @@ module top_axi (
   output logic [7:0]  map,
   output logic [7:0]  window,
   output logic [3:0]  shift,
-  output logic [3:0]  hist,
+  output logic [4:0]  hist,
   output logic [31:0] edge_limit,
 
   // core state and events (clk_core registers)
@@ -205,9 +205,9 @@ module top_axi (
         REG_STATUS:   write_ok = 1'b1;
         REG_IRQ_MASK: write_ok = 1'b1;
         REG_MAP:      write_ok = ~config_locked & map_involution;
-        REG_WINDOW:   write_ok = ~config_locked & (w_data[7:0] >= 8'd16);
+        REG_WINDOW:   write_ok = ~config_locked & (w_data[7:0] >= 8'd32);
         REG_SHIFT:    write_ok = ~config_locked;
-        REG_HIST:     write_ok = ~config_locked & (w_data[3:0] != 4'd0) & (w_data[3:0] <= 4'd14);
+        REG_HIST:     write_ok = ~config_locked & (w_data[4:0] != 5'd0) & (w_data[4:0] <= 5'd30);
         REG_EDGE:     write_ok = ~config_locked;
         default:      write_ok = 1'b0;
       endcase
@@ -237,9 +237,9 @@ module top_axi (
       enable     <= 1'b0;
       irq_mask   <= 7'd0;
       map        <= 8'h1B;
-      window     <= 8'd16;
+      window     <= 8'd32;
       shift      <= 4'd4;
-      hist       <= 4'd4;
+      hist       <= 5'd4;
       edge_limit <= 32'h0400_0000;
     end else if (write_go && write_ok) begin
       case (aw_addr[5:2])
@@ -248,7 +248,7 @@ module top_axi (
         REG_MAP:      map        <= w_data[7:0];
         REG_WINDOW:   window     <= w_data[7:0];
         REG_SHIFT:    shift      <= w_data[3:0];
-        REG_HIST:     hist       <= w_data[3:0];
+        REG_HIST:     hist       <= w_data[4:0];
         REG_EDGE:     edge_limit <= w_data;
         default:      ;
       endcase
@@ -315,7 +315,7 @@ module top_axi (
       REG_MAP:      read_value = {24'd0, map};
       REG_WINDOW:   read_value = {24'd0, window};
       REG_SHIFT:    read_value = {28'd0, shift};
-      REG_HIST:     read_value = {28'd0, hist};
+      REG_HIST:     read_value = {27'd0, hist};
       REG_EDGE:     read_value = edge_limit;
       REG_JOBS:     read_value = jobs;
       REG_UPDATES:  read_value = updates;

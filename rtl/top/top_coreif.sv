@@ -9,7 +9,7 @@ module top_coreif (
   input  logic [7:0]  cfg_map,
   input  logic [7:0]  cfg_window,
   input  logic [3:0]  cfg_shift,
-  input  logic [3:0]  cfg_hist,
+  input  logic [4:0]  cfg_hist,
   input  logic [31:0] cfg_edge,
 
   // core copy
@@ -18,7 +18,7 @@ module top_coreif (
   output logic [7:0]  map,
   output logic [7:0]  window,
   output logic [3:0]  shift,
-  output logic [3:0]  hist,
+  output logic [4:0]  hist,
   output logic [31:0] edge_limit,
   output logic        busy,
 

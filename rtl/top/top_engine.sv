@@ -1,6 +1,6 @@
 // Job engine of the top: statistics read, solver, projection and SRAM ports.
 module top_engine #(
-  parameter int SUBBANDS = 16
+  parameter int SUBBANDS = 8
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -8,10 +8,10 @@ module top_engine #(
   input  logic         start,
   input  logic         enable,
   input  logic [7:0]   cfg_map,
-  input  logic [3:0]   cfg_hist,
+  input  logic [4:0]   cfg_hist,
   input  logic [31:0]  cfg_edge,
   input  logic         win_done,
-  input  logic [3:0]   win_slot,
+  input  logic [4:0]   win_slot,
   input  logic [3:0]   st_gnt,
   input  logic [3:0]   st_rvalid,
   input  logic [383:0] st_rdata,
@@ -44,9 +44,9 @@ module top_engine #(
   output logic [63:0]  win_rdata
 );
 
-  // The point map and the read order are written for 16 subbands only.
-  if (SUBBANDS != 16) begin : g_subbands_check
-    $error("top_engine supports SUBBANDS = 16 only");
+  // The point map and the read order are written for 8 subbands only.
+  if (SUBBANDS != 8) begin : g_subbands_check
+    $error("top_engine supports SUBBANDS = 8 only");
   end
 
   logic                  job_start;

@@ -74,7 +74,7 @@ module top_project (
       point_g <= w_point;
     if (token[5]) begin
       mac_first <= point_g == 6'd8;
-      mac_last  <= point_g == 6'd48;
+      mac_last  <= point_g == 6'd49;
     end
     tap_last <= mac_last;
   end

@@ -25,43 +25,43 @@ module top_solver (
   output logic                   flag_zero_den
 );
 
-  localparam int LAST_TOKEN = 37;
+  localparam int LAST_TOKEN = 39;
 
   // POINT SEQUENCER
   logic       run;
   logic [1:0] phase;
-  logic [2:0] point;
-  logic [3:0] pair;
+  logic [3:0] point;
+  logic [2:0] pair;
   logic       two_bin;
   logic       last_point;
   logic       issue;
 
   logic [LAST_TOKEN:1] token;   // token[n]: a point was issued n cycles ago
 
-  assign two_bin    = pair[2:0] != 3'd0;
-  assign last_point = two_bin ? (point == 3'd7) : (point == 3'd3);
+  assign two_bin    = pair[1:0] != 2'd0;
+  assign last_point = two_bin ? (point == 4'd15) : (point == 4'd7);
   assign pair_load  = !run && pair_ready;
   assign issue      = run && (phase == 2'd0);
 
-  // The pair counter starts each job at 15 so that the first load makes it 0.
+  // The pair counter starts each job at 7 so that the first load makes it 0.
   always_ff @(posedge clk) begin
     if (rst || start) begin
       run   <= 1'b0;
       phase <= '0;
       point <= '0;
-      pair  <= 4'd15;
+      pair  <= 3'd7;
     end else begin
       if (job_start)
-        pair <= 4'd15;
+        pair <= 3'd7;
       if (pair_load) begin
         run   <= 1'b1;
         phase <= '0;
         point <= '0;
-        pair  <= pair + 4'd1;
+        pair  <= pair + 3'd1;
       end else if (run) begin
         phase <= phase + 2'd1;
         if (phase == 2'd3) begin
-          point <= point + 3'd1;
+          point <= point + 4'd1;
           if (last_point)
             run <= 1'b0;
         end
@@ -78,28 +78,41 @@ module top_solver (
 
   // OPERAND SELECT
   // The own point is read from the hold buffer in phase 0 and its partner (map[c], -b)
-  // in phase 1, so one multiplexer serves both.
+  // in phase 1, so one multiplexer serves both. Every bin is issued twice, once for each
+  // of its two response points (point[0]), to keep one point every four cycles.
   logic [1:0]  own_carrier;
   logic        own_bin;
   logic [1:0]  partner_carrier;
   logic        partner_bin;
   logic [1:0]  sel_carrier;
   logic        sel_bin;
+  logic [2:0]  sel_word;
   logic [37:0] sel_cross_i;
   logic [37:0] sel_cross_q;
   logic [37:0] sel_power;
   logic [3:0]  own_column;
 
-  assign own_carrier     = two_bin ? point[2:1] : point[1:0];
-  assign own_bin         = two_bin && point[0];
+  // The hold buffer is read through flat copies, because Icarus cannot select a
+  // packed array with two variable indices.
+  logic [303:0] flat_cross_i;
+  logic [303:0] flat_cross_q;
+  logic [303:0] flat_power;
+
+  assign flat_cross_i = hold_cross_i;
+  assign flat_cross_q = hold_cross_q;
+  assign flat_power   = hold_power;
+
+  assign own_carrier     = two_bin ? point[3:2] : point[2:1];
+  assign own_bin         = two_bin && point[1];
   assign partner_carrier = cfg_map[2*own_carrier +: 2];
-  assign partner_bin     = two_bin && !point[0];
+  assign partner_bin     = two_bin && !point[1];
   assign sel_carrier     = phase[0] ? partner_carrier : own_carrier;
   assign sel_bin         = phase[0] ? partner_bin : own_bin;
-  assign sel_cross_i     = hold_cross_i[sel_carrier][sel_bin];
-  assign sel_cross_q     = hold_cross_q[sel_carrier][sel_bin];
-  assign sel_power       = hold_power[sel_carrier][sel_bin];
-  assign own_column      = own_bin ? 4'd8 - pair : pair + 4'd8;
+  assign sel_word        = {sel_carrier, sel_bin};
+  assign sel_cross_i     = flat_cross_i[38*sel_word +: 38];
+  assign sel_cross_q     = flat_cross_q[38*sel_word +: 38];
+  assign sel_power       = flat_power[38*sel_word +: 38];
+  assign own_column      = {own_bin ? 3'd4 - pair : pair + 3'd4, point[0]};
 
   logic [37:0] own_cross_i;
   logic [37:0] own_cross_q;
@@ -281,13 +294,16 @@ module top_solver (
   end
 
   // MULTIPLY OPERANDS
-  logic [23:0] mul_recip;
-  logic [37:0] mul_cross_i;
-  logic [37:0] mul_cross_q;
-  logic [5:0]  mul_point;
-  logic        mul_zero;
-  logic [5:0]  mul_expo;
-  logic        clk_mul;
+  // The multiplier operands are registered in the order of use (I low, I high, Q low,
+  // Q high), so no select sits in front of the partial products.
+  logic [23:0]        mul_recip;
+  logic [37:0]        mul_cross_q;
+  logic [5:0]         mul_point;
+  logic               mul_zero;
+  logic [5:0]         mul_expo;
+  logic               clk_mul;
+  logic signed [37:0] mul_x;
+  logic [11:0]        mul_half;
 
   iqt_clkgate u_gate_mul (
     .clk     (clk),
@@ -299,57 +315,86 @@ module top_solver (
 
   always_ff @(posedge clk_mul) begin
     mul_recip <= quotient[60 +: 24];
-    {mul_cross_i, mul_cross_q, mul_point, mul_zero, mul_expo} <= side[6];
+    {mul_cross_q, mul_point, mul_zero, mul_expo} <= side[6][50:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (token[28])
+      mul_x <= side[6][88:51];
+    else if (token[30])
+      mul_x <= mul_cross_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (token[28])
+      mul_half <= quotient[60 +: 12];
+    else if (token[29] || token[31])
+      mul_half <= mul_recip[23:12];
+    else if (token[30])
+      mul_half <= mul_recip[11:0];
   end
 
   // PRODUCT C * r
   // Each cycle multiplies one component by one half of r, split again into two 38x6
-  // products to keep the stage short. Order: I low, I high, Q low, Q high.
-  logic               use_q;
-  logic               use_high;
-  logic signed [37:0] mul_x;
-  logic [11:0]        mul_half;
+  // products. The two wide sums are each split at a register into a low part with its
+  // carry and a high part, to keep every carry chain within one stage.
   logic signed [43:0] part_low;
   logic signed [43:0] part_high;
+  logic [28:0]        half_low;      // {carry, bits 27:0}
+  logic signed [15:0] half_upper_a;
+  logic signed [21:0] half_upper_b;
   logic signed [49:0] half_product;
   logic signed [49:0] low_keep;
+  logic [25:0]        product_low;   // {carry, bits 36:12}
+  logic signed [24:0] product_upper;
   logic signed [61:0] product;
 
-  assign use_q    = token[31] || token[32];
-  assign use_high = token[30] || token[32];
-  assign mul_x    = use_q ? mul_cross_q : mul_cross_i;
-  assign mul_half = use_high ? mul_recip[23:12] : mul_recip[11:0];
-
   always_ff @(posedge clk) begin
-    part_low     <= mul_x * $signed({1'b0, mul_half[5:0]});
-    part_high    <= mul_x * $signed({1'b0, mul_half[11:6]});
-    half_product <= 50'(part_low) + (50'(part_high) <<< 6);
-    product      <= (62'(half_product) <<< 12) + 62'(low_keep);
+    part_low  <= mul_x * $signed({1'b0, mul_half[5:0]});
+    part_high <= mul_x * $signed({1'b0, mul_half[11:6]});
   end
 
   always_ff @(posedge clk) begin
-    if (token[31] || token[33])
+    half_low     <= {{1'b0, part_low[27:6]} + {1'b0, part_high[21:0]}, part_low[5:0]};
+    half_upper_a <= part_low[43:28];
+    half_upper_b <= part_high[43:22];
+    half_product <= {22'(half_upper_a) + half_upper_b + 22'(half_low[28]), half_low[27:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (token[32] || token[34])
       low_keep <= half_product;
+  end
+
+  always_ff @(posedge clk) begin
+    product_low   <= {1'b0, half_product[24:0]} + {1'b0, low_keep[36:12]};
+    product_upper <= half_product[49:25];
+    product       <= {product_upper + 25'($signed(low_keep[49:37])) + 25'(product_low[25]),
+                      product_low[24:0], low_keep[11:0]};
   end
 
   // SHIFT AND SATURATE
   // rsr(v, e - 6) is computed as (((v << 7) >>> e) + 1) >>> 1, which also covers e < 6.
+  logic [5:0]         stage_expo;
+  logic               stage_zero;
+  logic [5:0]         stage_point;
   logic [5:0]         sh_expo;
-  logic               sh_zero;
-  logic [5:0]         sh_point;
   logic signed [68:0] scaled;
   logic               scaled_fits;
   logic signed [33:0] scaled_low;
   logic               scaled_sign;
   logic signed [34:0] rounded;
   logic [31:0]        w_next;
+  logic               out_zero;
 
   always_ff @(posedge clk) begin
     if (token[32]) begin
-      sh_expo  <= mul_expo;
-      sh_zero  <= mul_zero;
-      sh_point <= mul_point;
+      stage_expo  <= mul_expo;
+      stage_zero  <= mul_zero;
+      stage_point <= mul_point;
     end
+    if (token[34])
+      sh_expo <= stage_expo;
   end
 
   assign scaled = $signed({product, 7'd0}) >>> sh_expo;
@@ -363,7 +408,7 @@ module top_solver (
   assign rounded = ($signed({scaled_low[33], scaled_low}) + 35'sd1) >>> 1;
 
   always_comb begin
-    if (sh_zero)
+    if (out_zero)
       w_next = '0;
     else if (!scaled_fits || rounded[34:31] != {4{rounded[34]}})
       w_next = scaled_sign ? 32'h8000_0000 : 32'h7FFF_FFFF;
@@ -376,21 +421,20 @@ module top_solver (
   end
 
   // OUTPUT POINT
-  logic        out_zero;
   logic [31:0] w_i_keep;
   logic [1:0]  job_slot;
 
   always_ff @(posedge clk) begin
-    if (token[34]) begin
-      w_point  <= sh_point;
-      out_zero <= sh_zero;
+    if (token[35]) begin
+      w_point  <= stage_point;
+      out_zero <= stage_zero;
     end
-    if (token[35])
+    if (token[37])
       w_i_keep <= w_value;
   end
 
-  assign w_valid = token[35] || token[37];
-  assign w_is_q  = token[37];
+  assign w_valid = token[37] || token[39];
+  assign w_is_q  = token[39];
 
   // HISTORY WRITE
   always_ff @(posedge clk) begin
@@ -400,7 +444,7 @@ module top_solver (
       job_slot <= job_slot + 2'd1;
   end
 
-  assign his_req  = token[37];
+  assign his_req  = token[39];
   assign his_addr = {job_slot, w_point};
   assign his_data = {w_i_keep, w_value};
 

@@ -5,9 +5,9 @@ module top_statrd (
   input  logic                   scan_en,
   input  logic                   start,
   input  logic                   enable,
-  input  logic [3:0]             cfg_hist,
+  input  logic [4:0]             cfg_hist,
   input  logic                   win_done,
-  input  logic [3:0]             win_slot,
+  input  logic [4:0]             win_slot,
   input  logic [3:0]             st_gnt,
   input  logic [3:0]             st_rvalid,
   input  logic [383:0]           st_rdata,
@@ -24,17 +24,17 @@ module top_statrd (
 );
 
   // WINDOW TRACKING
-  logic [3:0] window_count;
+  logic [4:0] window_count;
   logic       window_fresh;
-  logic [3:0] newest_slot;
+  logic [4:0] newest_slot;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       window_count <= '0;
       window_fresh <= 1'b0;
     end else begin
-      if (win_done && window_count != 4'd15)
-        window_count <= window_count + 4'd1;
+      if (win_done && window_count != 5'd31)
+        window_count <= window_count + 5'd1;
       if (win_done)
         window_fresh <= 1'b1;
       else if (job_start)
@@ -48,10 +48,22 @@ module top_statrd (
   end
 
   // JOB STATE
-  logic [3:0] base_slot;
-  logic [3:0] hist_span;
+  logic [4:0] base_slot;
+  logic [4:0] hist_span;
 
-  assign job_start = enable && window_fresh && !job_busy && !start;
+  // enable rises two cycles ahead of the start that clears the window state, so a job
+  // may only begin once that start has been seen. Otherwise a window that closed while
+  // enable was 0 would start a job of the old run.
+  logic armed;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable)
+      armed <= 1'b0;
+    else if (start)
+      armed <= 1'b1;
+  end
+
+  assign job_start = enable && armed && window_fresh && !job_busy && !start;
 
   always_ff @(posedge clk) begin
     if (rst || start)
@@ -71,8 +83,8 @@ module top_statrd (
 
   // READ SEQUENCER
   logic       read_active;
-  logic [3:0] read_pair;
-  logic [3:0] read_index;
+  logic [2:0] read_pair;
+  logic [4:0] read_index;
   logic       read_bin;
   logic       acc_full;
   logic       two_bin;
@@ -84,9 +96,9 @@ module top_statrd (
   logic       reply_clear;
   logic       reply_last;
 
-  assign two_bin   = read_pair[2:0] != 3'd0;
+  assign two_bin   = read_pair[1:0] != 2'd0;
   assign slot_done = !two_bin || read_bin;
-  assign pair_done = slot_done && (read_index == hist_span - 4'd1);
+  assign pair_done = slot_done && (read_index == hist_span - 5'd1);
   assign issue     = read_active && (&st_gnt);
 
   always_ff @(posedge clk) begin
@@ -100,9 +112,9 @@ module top_statrd (
       if (job_start) begin
         read_active <= 1'b1;
         read_pair   <= '0;
-      end else if (pair_load && read_pair != 4'd8) begin
+      end else if (pair_load && read_pair != 3'd4) begin
         read_active <= 1'b1;
-        read_pair   <= read_pair + 4'd1;
+        read_pair   <= read_pair + 3'd1;
       end else if (issue && pair_done) begin
         read_active <= 1'b0;
       end
@@ -112,7 +124,7 @@ module top_statrd (
         if (pair_done)
           read_index <= '0;
         else if (slot_done)
-          read_index <= read_index + 4'd1;
+          read_index <= read_index + 5'd1;
       end
 
       if (reply && reply_last)
@@ -133,7 +145,7 @@ module top_statrd (
   end
 
   always_ff @(posedge clk) begin
-    st_addr <= {base_slot - read_index, read_bin ? 4'd0 - read_pair : read_pair};
+    st_addr <= {base_slot - read_index, read_bin ? 3'd0 - read_pair : read_pair};
   end
 
   // REPLY TAGS
@@ -142,7 +154,7 @@ module top_statrd (
   logic [4:0][2:0] tag_line;   // {bin, clear, last}
 
   always_ff @(posedge clk) begin
-    tag_line[0] <= {read_bin, read_index == 4'd0, pair_done};
+    tag_line[0] <= {read_bin, read_index == 5'd0, pair_done};
     tag_line[4:1] <= tag_line[3:0];
   end
 
@@ -204,8 +216,8 @@ module top_statrd (
     .gclk    (clk_hold)
   );
 
-  always_ff @(posedge clk_hold) begin
-    for (int c = 0; c < 4; c++) begin
+  for (genvar c = 0; c < 4; c++) begin : g_hold
+    always_ff @(posedge clk_hold) begin
       hold_cross_i[c] <= {acc_bin1[c][0], acc_bin0[c][0]};
       hold_cross_q[c] <= {acc_bin1[c][1], acc_bin0[c][1]};
       hold_power[c]   <= {acc_bin1[c][2], acc_bin0[c][2]};

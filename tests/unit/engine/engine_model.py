@@ -6,6 +6,7 @@ from pathlib import Path
 
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
+BINS = 8
 
 
 # NUMBERS
@@ -36,20 +37,20 @@ def map_of(value):
 # Each run: (map, hist, edge, period, windows, profile, specials)
 RUNS = [
     (0x1B, 4, 0x04000000, 700, 6, "small", ()),
-    (0xE4, 14, 0xFFFFFFFF, 256, 20, "random", ()),
+    (0xE4, 30, 0xFFFFFFFF, 256, 36, "random", ()),
     (0xB1, 1, 0x04000000, 420, 5, "tiny", ("zero", "pair")),
     (0xD8, 3, 0x04000000, 500, 4, "small", ("zero_edge",)),
     (0x1B, 2, 0x04000000, 330, 6, "small", ("edge_big",)),
-    (0x1B, 14, 0x04000000, 256, 18, "small", ("pair_late",)),
+    (0x1B, 30, 0x04000000, 256, 34, "small", ("pair_late",)),
 ]
 
 
 def random_window(rng, mapping, profile):
     """Statistics of one window: cross[c][k] = (i, q) and power[c][k]."""
-    power = [[0] * 16 for _ in range(4)]
-    cross = [[None] * 16 for _ in range(4)]
+    power = [[0] * BINS for _ in range(4)]
+    cross = [[None] * BINS for _ in range(4)]
     for c in range(4):
-        for k in range(16):
+        for k in range(BINS):
             if profile == "tiny":
                 power[c][k] = rng.randrange(0, 40)
             elif profile == "random":
@@ -57,11 +58,11 @@ def random_window(rng, mapping, profile):
             else:
                 power[c][k] = rng.randrange(1 << 20, 1 << 28)
     for c in range(4):
-        for k in range(16):
+        for k in range(BINS):
             if cross[c][k] is not None:
                 continue
             m = mapping[c]
-            partner = (-k) % 16
+            partner = (-k) % BINS
             if profile == "random":
                 value = (signed(rng.getrandbits(32), 32), signed(rng.getrandbits(32), 32))
             elif profile == "tiny":
@@ -86,33 +87,33 @@ def generate(out):
         for w in range(count):
             cross, power = random_window(rng, mapping, profile)
             if "zero" in specials:
-                # Point c = 1, b = 3 and its partner have no power at all.
+                # Bin 3 of carrier 1 and its partner have no power at all.
                 power[1][3] = 0
-                power[mapping[1]][13] = 0
+                power[mapping[1]][5] = 0
             if "pair" in specials and w == 2:
                 i, q = cross[2][5]
                 cross[2][5] = (i + 1, q)
-            if "pair_late" in specials and w == 17:
-                i, q = cross[0][8]
-                cross[0][8] = (i, q - 3)
+            if "pair_late" in specials and w == 31:
+                i, q = cross[0][4]
+                cross[0][4] = (i, q - 3)
             if "zero_edge" in specials:
-                # Point 16 (c = 1, b = 8) is flagged and point 15 (c = 0, b = 7) has w
+                # Point 16 (c = 1, b = 4) is flagged and point 15 (c = 0, b = 3) has w
                 # near 0.5, so that boundary only passes because it is left out.
-                power[1][8] = 0
-                power[mapping[1]][8] = 0
-                power[0][7] = 1 << 24
-                power[mapping[0]][9] = 1 << 24
-                cross[0][7] = (1 << 24, 0)
-                cross[mapping[0]][9] = (1 << 24, 0)
+                power[1][4] = 0
+                power[mapping[1]][4] = 0
+                power[0][3] = 1 << 24
+                power[mapping[0]][5] = 1 << 24
+                cross[0][3] = (1 << 24, 0)
+                cross[mapping[0]][5] = (1 << 24, 0)
             if "edge_big" in specials and w >= 3:
-                # Point 47 (c = 2, b = 7) gets w near 0.5, far beyond EDGE.
+                # Point 47 (c = 2, b = 3) gets w near 0.5, far beyond EDGE.
                 m = mapping[2]
-                power[2][7] = 1 << 24
-                power[m][9] = 1 << 24
-                cross[2][7] = (1 << 24, 0)
-                cross[m][9] = (1 << 24, 0)
+                power[2][3] = 1 << 24
+                power[m][5] = 1 << 24
+                cross[2][3] = (1 << 24, 0)
+                cross[m][5] = (1 << 24, 0)
             for c in range(4):
-                for k in range(16):
+                for k in range(BINS):
                     i, q = cross[c][k]
                     lines.append(f"{i & MASK32:08x}{q & MASK32:08x}{power[c][k] & MASK32:08x}\n")
         runs.append(f"{map_value:02x} {hist} {edge:08x} {period} {count}\n")
@@ -124,12 +125,12 @@ def generate(out):
 def load_windows(out):
     words = [int(x, 16) for x in (out / "windows.hex").read_text().split()]
     windows = []
-    for base in range(0, len(words), 64):
-        cross = [[None] * 16 for _ in range(4)]
-        power = [[0] * 16 for _ in range(4)]
+    for base in range(0, len(words), 4 * BINS):
+        cross = [[None] * BINS for _ in range(4)]
+        power = [[0] * BINS for _ in range(4)]
         for c in range(4):
-            for k in range(16):
-                word = words[base + 16 * c + k]
+            for k in range(BINS):
+                word = words[base + BINS * c + k]
                 cross[c][k] = (signed(word >> 64, 32), signed(word >> 32, 32))
                 power[c][k] = signed(word, 32)
         windows.append((cross, power))
@@ -138,11 +139,11 @@ def load_windows(out):
 
 def solve_job(windows, mapping, edge, basis):
     """Return history words by point, flags and taps of one job."""
-    cross_sum = [[[0, 0] for _ in range(16)] for _ in range(4)]
-    power_sum = [[0] * 16 for _ in range(4)]
+    cross_sum = [[[0, 0] for _ in range(BINS)] for _ in range(4)]
+    power_sum = [[0] * BINS for _ in range(4)]
     for cross, power in windows:
         for c in range(4):
-            for k in range(16):
+            for k in range(BINS):
                 cross_sum[c][k][0] += cross[c][k][0]
                 cross_sum[c][k][1] += cross[c][k][1]
                 power_sum[c][k] += power[c][k]
@@ -153,10 +154,10 @@ def solve_job(windows, mapping, edge, basis):
     for c in range(4):
         m = mapping[c]
         for j in range(16):
-            b = (j - 8) % 16
+            b = ((j - 8) // 2) % BINS
             g = 16 * c + j
-            d = power_sum[c][b] + power_sum[m][(-b) % 16]
-            if cross_sum[c][b] != cross_sum[m][(-b) % 16]:
+            d = power_sum[c][b] + power_sum[m][(-b) % BINS]
+            if cross_sum[c][b] != cross_sum[m][(-b) % BINS]:
                 pair_err = True
             if d == 0:
                 zero[g] = True

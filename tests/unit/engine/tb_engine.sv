@@ -19,10 +19,10 @@ module tb_engine;
   logic         start;
   logic         enable;
   logic [7:0]   cfg_map;
-  logic [3:0]   cfg_hist;
+  logic [4:0]   cfg_hist;
   logic [31:0]  cfg_edge;
   logic         win_done_q;
-  logic [3:0]   win_slot_q;
+  logic [4:0]   win_slot_q;
   logic [3:0]   st_gnt_q;
   logic [3:0]   st_rvalid_q;
   logic [383:0] st_rdata_q;
@@ -130,7 +130,7 @@ module tb_engine;
   int          trace;
   int          errors = 0;
   logic [63:0] basis [256];
-  logic [95:0] window_data [MAX_WINDOWS * 64];
+  logic [95:0] window_data [MAX_WINDOWS * 32];
 
   task automatic fail(input string text);
     errors++;
@@ -143,13 +143,13 @@ module tb_engine;
   // window-close write at cycle t drops st_gnt at t - 2, as the partition does.
   logic [95:0] stats [4][256];
   logic [63:0] write_plan;         // by cycle mod 64
-  logic [3:0]  write_bin [64];
+  logic [2:0]  write_bin [64];
   int          write_window;
-  logic [3:0]  write_slot;
+  logic [4:0]  write_slot;
   logic        gnt_part;
   logic [1:0]  gnt_history;        // [0] one cycle ago, [1] two cycles ago
   logic        win_done_part;
-  logic [3:0]  win_slot_part;
+  logic [4:0]  win_slot_part;
   logic [2:0]  read_valid;
   logic [2:0][383:0] read_data;
 
@@ -163,7 +163,7 @@ module tb_engine;
 
     if (write_plan[cycle % 64]) begin
       for (int c = 0; c < 4; c++)
-        stats[c][{write_slot, write_bin[cycle % 64]}] <= window_data[64 * write_window + 16 * c + write_bin[cycle % 64]];
+        stats[c][{write_slot, write_bin[cycle % 64]}] <= window_data[32 * write_window + 8 * c + write_bin[cycle % 64]];
       write_plan[cycle % 64] <= 1'b0;
     end
 
@@ -190,16 +190,16 @@ module tb_engine;
     int last;
     when = cycle + 2;
     write_window = global_window;
-    write_slot   = 4'(slot);
-    for (int k = 0; k < 16; k++) begin
-      write_bin[when % 64]  = 4'(k);
+    write_slot   = 5'(slot);
+    for (int k = 0; k < 8; k++) begin
+      write_bin[when % 64]  = 3'(k);
       write_plan[when % 64] = 1'b1;
       last = when;
       when += 1 + (($urandom % 5 == 0) ? $urandom % 3 : 0);
     end
     while (cycle <= last)
       @(negedge clk);
-    win_slot_part = 4'(slot);
+    win_slot_part = 5'(slot);
     win_done_part = 1'b1;
     @(negedge clk);
     win_done_part = 1'b0;
@@ -242,10 +242,16 @@ module tb_engine;
   end
 
   // WINDOW ACCESS
+  // The projection holds the basis for a whole pair of points, so a basis access may
+  // wait up to a job's length. History accesses wait for one write cycle at most.
+  int basis_wait_max = 0;
+
   task automatic window_access(input logic sel, input logic we, input logic [7:0] addr,
                                input logic [63:0] wdata, output logic [63:0] rdata,
                                output int request_cycle);
     int waited;
+    int limit;
+    limit = sel ? 40 : 330;
     @(negedge clk);
     win_req       = 1'b1;
     win_sel       = sel;
@@ -259,11 +265,13 @@ module tb_engine;
     while (!win_ack) begin
       @(negedge clk);
       waited++;
-      if (waited > 40) begin
-        fail($sformatf("window access to %02x not acknowledged within 40 cycles", addr));
+      if (waited > limit) begin
+        fail($sformatf("window access to %02x not acknowledged within %0d cycles", addr, limit));
         break;
       end
     end
+    if (!sel && waited > basis_wait_max)
+      basis_wait_max = waited;
     rdata = win_rdata;
   endtask
 
@@ -369,7 +377,7 @@ module tb_engine;
     win_addr      = '0;
     win_wdata     = '0;
     cfg_map       = 8'h1B;
-    cfg_hist      = 4'd4;
+    cfg_hist      = 5'd4;
     cfg_edge      = 32'h0400_0000;
     win_done_part = 1'b0;
     win_slot_part = '0;
@@ -398,7 +406,7 @@ module tb_engine;
       wait (!job_busy);
       @(negedge clk);
       cfg_map  = 8'(map_value);
-      cfg_hist = 4'(hist);
+      cfg_hist = 5'(hist);
       cfg_edge = 32'(edge_limit);
       start    = 1'b1;
       enable   = 1'b1;
@@ -408,7 +416,7 @@ module tb_engine;
       start = 1'b0;
       for (int w = 0; w < windows; w++) begin
         repeat (period - 20) @(negedge clk);
-        close_window(window_base + w, w % 16);
+        close_window(window_base + w, w % 32);
       end
       repeat (800) @(negedge clk);
       enable = 1'b0;
@@ -424,6 +432,7 @@ module tb_engine;
     repeat (100) @(negedge clk);
     $fdisplay(trace, "END %0d", cycle);
     $fclose(trace);
+    $display("tb_engine: longest basis window access %0d cycles", basis_wait_max);
     $display("tb_engine: %0d runs, %0d cycles, %0d bench errors", runs, cycle, errors);
     $finish;
   end

@@ -245,6 +245,7 @@ module tb_top;
 
   // FILTER MODEL
   int  transfers     = 0;
+  realtime transfer_time = 0;
   int  offers        = 0;
   int  replaced      = 0;
   bit  switching     = 0;
@@ -268,6 +269,7 @@ module tb_top;
         check(cor_valid && cor_taps == last_taps && cor_bank == last_bank_out, "offer dropped or changed while not taken");
       if (cor_valid && cor_ready) begin
         transfers++;
+        transfer_time = $realtime;
         switching    = 1;
         switch_target = cor_bank;
         switch_timer = 1 + ($urandom % 256);
@@ -297,6 +299,10 @@ module tb_top;
   // JOB AND PAIRING MONITORS
   int jobs_seen    = 0;
   int fails_seen   = 0;
+  int pair_fails   = 0;
+  int edge_fails   = 0;
+  realtime job_time  = 0;
+  realtime fail_time = 0;
   int updates_seen = 0;
   logic [15:0] xo_i_last [2][4];
   logic [3:0]  xo_valid_last [2];
@@ -308,8 +314,13 @@ module tb_top;
       fails_seen = 0;
     end else if (dut.job_done) begin
       jobs_seen++;
-      if (!dut.job_pass)
+      job_time = $realtime;
+      if (!dut.job_pass) begin
         fails_seen++;
+        fail_time = $realtime;
+      end
+      pair_fails += dut.job_pair_err;
+      edge_fails += dut.job_edge_err;
     end
     if (!dut.rst_core && !dut.part_start[0]) begin
       for (int j = 0; j < 4; j++) begin
@@ -347,6 +358,16 @@ module tb_top;
   end
 
   // HELPERS
+  // A counter read may miss an event of the last few cycles that is still on its way
+  // to clk_cfg, so one event less is accepted only if the last one is that recent.
+  task automatic check_count(input logic [15:0] addr, input int seen, input realtime last,
+                             input string name);
+    logic [31:0] value;
+    read_reg(addr, value);
+    check(value == seen || (value == seen - 1 && $realtime - last < 16.0),
+          $sformatf("%s %0d, seen %0d", name, value, seen));
+  endtask
+
   task automatic wait_idle();
     logic [31:0] status;
     int tries = 0;
@@ -416,7 +437,7 @@ module tb_top;
     read_expect(16'h0008, 32'h8, OKAY, "STATUS with basis_stale after reset");
     read_expect(16'h000C, 32'd0, OKAY, "IRQ_MASK");
     read_expect(16'h0010, 32'h1B, OKAY, "MAP");
-    read_expect(16'h0014, 32'd16, OKAY, "WINDOW");
+    read_expect(16'h0014, 32'd32, OKAY, "WINDOW");
     read_expect(16'h0018, 32'd4, OKAY, "SHIFT");
     read_expect(16'h001C, 32'd4, OKAY, "HIST");
     read_expect(16'h0020, 32'h0400_0000, OKAY, "EDGE");
@@ -434,14 +455,14 @@ module tb_top;
     write_expect(16'h0010, 32'hB1, OKAY, "MAP swap 0-1 2-3");
     read_expect(16'h0010, 32'hB1, OKAY, "MAP");
     write_expect(16'h0010, 32'h1B, OKAY, "MAP reset value");
-    write_expect(16'h0014, 32'd15, SLVERR, "WINDOW 15");
+    write_expect(16'h0014, 32'd31, SLVERR, "WINDOW 31");
     write_expect(16'h0014, 32'd200, OKAY, "WINDOW 200");
     read_expect(16'h0014, 32'd200, OKAY, "WINDOW");
-    write_expect(16'h0014, 32'd16, OKAY, "WINDOW 16");
+    write_expect(16'h0014, 32'd32, OKAY, "WINDOW 32");
     write_expect(16'h001C, 32'd0, SLVERR, "HIST 0");
-    write_expect(16'h001C, 32'd15, SLVERR, "HIST 15");
-    write_expect(16'h001C, 32'd14, OKAY, "HIST 14");
-    read_expect(16'h001C, 32'd14, OKAY, "HIST");
+    write_expect(16'h001C, 32'd31, SLVERR, "HIST 31");
+    write_expect(16'h001C, 32'd30, OKAY, "HIST 30");
+    read_expect(16'h001C, 32'd30, OKAY, "HIST");
     write_expect(16'h001C, 32'd4, OKAY, "HIST 4");
     write_expect(16'h0018, 32'd9, OKAY, "SHIFT 9");
     read_expect(16'h0018, 32'd9, OKAY, "SHIFT");
@@ -459,7 +480,7 @@ module tb_top;
     write_expect(16'h0040, 32'd0, SLVERR, "unmapped 0x40");
     axi_write(16'h0014, 32'd32, 4'h7, resp);
     check(resp == SLVERR, "partial strobe not refused");
-    read_expect(16'h0014, 32'd16, OKAY, "WINDOW after partial strobe");
+    read_expect(16'h0014, 32'd32, OKAY, "WINDOW after partial strobe");
     write_expect(16'h0008, 32'hFFFF_FFFF, OKAY, "STATUS clear");
 
     // basis window
@@ -511,6 +532,10 @@ module tb_top;
     write_expect(16'h101C, 32'h5555_0003, OKAY, "BASIS[3] high");
 
     // run with the filter model
+    // The carriers are independent white noise, so every w is estimator noise with a
+    // spread of a few percent of full scale. EDGE is opened to 0.5 here so that jobs pass
+    // and the link is exercised, and is closed to 0 below to make them fail.
+    write_expect(16'h0020, 32'h2000_0000, OKAY, "EDGE 0.5");
     write_expect(16'h000C, 32'h0000_0F70, OKAY, "IRQ_MASK");
     measure_start = 1;
     bvalid_time   = 0;
@@ -532,17 +557,18 @@ module tb_top;
     check(mbist[18] && !mbist[17], $sformatf("MBIST not refused while enabled, 0x%08h", mbist));
 
     cfg_cycles(3500);
-    read_reg(16'h0024, value);
-    check(value == jobs_seen && value > 4, $sformatf("JOBS %0d, seen %0d", value, jobs_seen));
-    read_reg(16'h0028, value);
-    check(value == transfers, $sformatf("UPDATES %0d, transfers %0d", value, transfers));
-    read_reg(16'h002C, value);
-    check(value == fails_seen, $sformatf("FAILS %0d, seen %0d", value, fails_seen));
+    check(jobs_seen > 4, $sformatf("only %0d jobs", jobs_seen));
+    check_count(16'h0024, jobs_seen, job_time, "JOBS");
+    check_count(16'h0028, transfers, transfer_time, "UPDATES");
+    check_count(16'h002C, fails_seen, fail_time, "FAILS");
     read_reg(16'h0008, status);
     check(status[11:8] == 4'd0, $sformatf("align_err set 0x%x", status[11:8]));
     $display("INFO link: %0d offers, %0d transfers, %0d jobs, %0d exchange words checked",
              offers, transfers, jobs_seen, pair_checks);
+    $display("INFO jobs: %0d failed, %0d on the pair check, %0d on the edge check",
+             fails_seen, pair_fails, edge_fails);
     check(transfers > 2 && pair_checks > 1000, "link or exchange not exercised");
+    check(pair_fails == 0, "pair check failed with an involutive map");
 
     // the filter stalls, so newer jobs replace the pending update
     ready_hold = 1;
@@ -551,8 +577,7 @@ module tb_top;
     cfg_cycles(1000);
     $display("INFO link: %0d pending updates replaced while the filter stalled", replaced);
     check(replaced > 0, "no pending update was replaced");
-    read_reg(16'h0028, value);
-    check(value == transfers, $sformatf("UPDATES %0d, transfers %0d", value, transfers));
+    check_count(16'h0028, transfers, transfer_time, "UPDATES");
 
     // failing jobs, sticky bits and irq
     write_expect(16'h0004, 32'd0, OKAY, "CTRL disable");
@@ -560,24 +585,18 @@ module tb_top;
     write_expect(16'h0020, 32'd0, OKAY, "EDGE 0");
     write_expect(16'h0004, 32'd1, OKAY, "CTRL enable");
     cfg_cycles(700);
-    read_reg(16'h002C, value);
-    check(value == fails_seen, $sformatf("FAILS %0d, seen %0d", value, fails_seen));
-    read_reg(16'h0024, value);
-    check(value == jobs_seen, $sformatf("JOBS %0d after restart, seen %0d", value, jobs_seen));
+    check_count(16'h002C, fails_seen, fail_time, "FAILS");
+    check_count(16'h0024, jobs_seen, job_time, "JOBS after restart");
     read_reg(16'h0008, status);
-    if (fails_seen > 0) begin
-      check(status[5] && irq, "edge_err or irq not raised by a failing job");
-      write_expect(16'h0004, 32'd0, OKAY, "CTRL disable");
-      wait_idle();
-      write_expect(16'h0008, 32'h0000_0020, OKAY, "STATUS clear edge_err");
-      cfg_cycles(2);
-      read_reg(16'h0008, status);
-      check(!status[5] && !irq, "edge_err or irq not cleared");
-    end else begin
-      write_expect(16'h0004, 32'd0, OKAY, "CTRL disable");
-      wait_idle();
-    end
-    write_expect(16'h0020, 32'h0400_0000, OKAY, "EDGE");
+    check(fails_seen > 0 && fails_seen == jobs_seen, $sformatf("%0d of %0d jobs failed with EDGE 0", fails_seen, jobs_seen));
+    check(status[5] && irq, "edge_err or irq not raised by a failing job");
+    write_expect(16'h0004, 32'd0, OKAY, "CTRL disable");
+    wait_idle();
+    write_expect(16'h0008, 32'h0000_0020, OKAY, "STATUS clear edge_err");
+    cfg_cycles(2);
+    read_reg(16'h0008, status);
+    check(!status[5] && !irq, "edge_err or irq not cleared");
+    write_expect(16'h0020, 32'h2000_0000, OKAY, "EDGE 0.5");
 
     // trst_n in mid-MBIST
     mbist_request_tap();
