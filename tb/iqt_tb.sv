@@ -865,6 +865,13 @@ module iqt_tb;
       fail($sformatf("%s: IDCODE 0x%08h, expected 0x%08h", what, data[31:0], IDCODE));
   endtask
 
+  task automatic tap_idcode_paused(input string what);
+    logic [63:0] data;
+    u_tap.scan_dr_paused(32, 64'h0, data);
+    if (data[31:0] !== IDCODE)
+      fail($sformatf("%s: IDCODE 0x%08h through Pause-DR, expected 0x%08h", what, data[31:0], IDCODE));
+  endtask
+
   task automatic tap_instruction(input logic [3:0] code);
     logic [3:0] captured;
     u_tap.scan_ir(code, captured);
@@ -1709,6 +1716,7 @@ module iqt_tb;
     // IDCODE and BYPASS
     u_tap.idle(1);
     tap_idcode("IDCODE after trst_n");
+    tap_idcode_paused("IDCODE after trst_n");
     tap_instruction(IR_IDCODE);
     tap_idcode("IDCODE instruction");
     tap_instruction(IR_BYPASS);

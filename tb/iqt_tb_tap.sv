@@ -75,10 +75,38 @@ module iqt_tb_tap (
     step(1'b0, 1'b0, unused);
   endtask
 
+  // The same scan through Exit1-DR, Pause-DR and Exit2-DR after the capture and again
+  // half way through the shift, as a tester that stalls its vector stream would do it.
+  task automatic perform_dr_paused(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic unused;
+    logic out_bit;
+    data_out = '0;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      step(bit_index == length / 2 || bit_index == length - 1, data_in[bit_index], out_bit);
+      data_out[bit_index] = out_bit;
+      if (bit_index == length / 2) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
+    end
+    -> dr_exit;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   // REQUESTS
   // Callers only post a scan, so that the scan code exists once.
   bit          scan_pending = 0;
   bit          scan_instruction;
+  bit          scan_paused;
   int          scan_length;
   logic [63:0] scan_in;
   logic [63:0] scan_out;
@@ -95,6 +123,18 @@ module iqt_tb_tap (
   task automatic scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     wait (!scan_pending);
     scan_instruction = 0;
+    scan_paused      = 0;
+    scan_length      = length;
+    scan_in          = data_in;
+    scan_pending     = 1;
+    wait (!scan_pending);
+    data_out = scan_out;
+  endtask
+
+  task automatic scan_dr_paused(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    wait (!scan_pending);
+    scan_instruction = 0;
+    scan_paused      = 1;
     scan_length      = length;
     scan_in          = data_in;
     scan_pending     = 1;
@@ -109,6 +149,8 @@ module iqt_tb_tap (
       if (scan_instruction) begin
         perform_ir(scan_in[3:0], captured);
         scan_out = {60'h0, captured};
+      end else if (scan_paused) begin
+        perform_dr_paused(scan_length, scan_in, scan_out);
       end else begin
         perform_dr(scan_length, scan_in, scan_out);
       end
