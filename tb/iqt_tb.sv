@@ -1717,6 +1717,8 @@ module iqt_tb;
     u_tap.idle(1);
     tap_idcode("IDCODE after trst_n");
     tap_idcode_paused("IDCODE after trst_n");
+    u_tap.scan_dr(0, 64'h0, data);
+    tap_idcode("IDCODE after an empty DR scan");
     tap_instruction(IR_IDCODE);
     tap_idcode("IDCODE instruction");
     tap_instruction(IR_BYPASS);

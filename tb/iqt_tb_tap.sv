@@ -102,6 +102,16 @@ module iqt_tb_tap (
     step(1'b0, 1'b0, unused);
   endtask
 
+  // Capture-DR straight to Exit1-DR and Update-DR, with nothing shifted
+  task automatic perform_dr_empty();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   // REQUESTS
   // Callers only post a scan, so that the scan code exists once.
   bit          scan_pending = 0;
@@ -149,6 +159,9 @@ module iqt_tb_tap (
       if (scan_instruction) begin
         perform_ir(scan_in[3:0], captured);
         scan_out = {60'h0, captured};
+      end else if (scan_length == 0) begin
+        perform_dr_empty();
+        scan_out = '0;
       end else if (scan_paused) begin
         perform_dr_paused(scan_length, scan_in, scan_out);
       end else begin
