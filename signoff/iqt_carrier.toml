@@ -19,6 +19,40 @@ sdc = ["constraints/iqt_carrier.sdc"]
 name = "bist"
 sdc = ["constraints/iqt_carrier.sdc"]
 
+# PORT BUDGETS
+# The partition's own share of each cycle; the top takes the rest (the design plan,
+# sections Floorplan and Latency budgets).
+[[timing.port]]
+name = ["in_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["xi_*", "st_req", "st_addr*", "rst_n", "start", "mbist_start", "test_mode", "scan_en", "scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["xo_*", "st_gnt", "st_rvalid", "st_rdata*", "win_done", "win_slot*", "status", "mbist_done", "mbist_fail*", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
