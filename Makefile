@@ -23,8 +23,8 @@ bench:
 
 # SIGN-OFF GROUPS RUN IN CI
 function:
-	signoff run signoff/iqt_top.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_top_function
-	signoff run signoff/iqt_carrier.toml -j $(JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci_carrier_function
+	signoff run signoff/iqt_top.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/iqt_carrier.toml -j $(JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_carrier_function
 
 early: place-carrier synth-top
 	signoff run signoff/iqt_carrier.toml -j $(JOBS) --early $(BUILD)/iqt_carrier/3_place.odb --out $(BUILD)/signoff/ci_carrier_early

@@ -180,6 +180,16 @@ The MBIST status seen by the TAP is synchronized from clk_cfg and settles within
 cycles. done rises 64 clk_cfg cycles after the fail bits are final, so a capture with
 done at 1 holds the final fail bits.
 
+A run makes the 10 x 256 operations of March C- on every macro at one operation per
+clk_core cycle. The MBIST register's done bit rises ``D_MBIST`` clk_cfg cycles after
+STATUS.mbist_running rises, within one clk_cfg cycle.
+
+========  =====  ===================================================================
+Constant  Value  Meaning
+========  =====  ===================================================================
+D_MBIST   tbd    clk_cfg cycles from STATUS.mbist_running rising to MBIST.done rising
+========  =====  ===================================================================
+
 Partition ports
 ---------------
 
