@@ -187,7 +187,7 @@ STATUS.mbist_running rises, within one clk_cfg cycle.
 ========  =====  ===================================================================
 Constant  Value  Meaning
 ========  =====  ===================================================================
-D_MBIST   tbd    clk_cfg cycles from STATUS.mbist_running rising to MBIST.done rising
+D_MBIST   1348   clk_cfg cycles from STATUS.mbist_running rising to MBIST.done rising
 ========  =====  ===================================================================
 
 Partition ports

@@ -69,5 +69,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "carrier_fft"
+text = ["5'd1:  twiddle_rom", "5'd2:  twiddle_rom", "5'd3:  twiddle_rom", "5'd5:  twiddle_rom", "5'd6:  twiddle_rom", "5'd7:  twiddle_rom", "5'd9:  twiddle_rom", "5'd10: twiddle_rom", "5'd11: twiddle_rom", "5'd13: twiddle_rom", "5'd14: twiddle_rom", "5'd15: twiddle_rom", "5'd17: twiddle_rom", "5'd18: twiddle_rom", "5'd19: twiddle_rom", "5'd21: twiddle_rom", "5'd22: twiddle_rom", "5'd23: twiddle_rom", "5'd25: twiddle_rom", "5'd26: twiddle_rom", "5'd27: twiddle_rom", "5'd29: twiddle_rom", "5'd30: twiddle_rom", "5'd31: twiddle_rom"]
+reason = "at SUBBANDS = 8 the twiddle multiplier uses only W_8, entries 0, 4, 8 and 12 of the 32-entry table that serves N up to 32"
+
+[[coverage.exclude]]
+module = "iqt_rstsync"
+text = ["test_mode ? ~rst_n_in"]
+reason = "test_mode is 1 only in the shift mode, which the scan shift simulation covers, and the functional bench holds it at 0"
+
 [power]
 workload = "test=virus"

@@ -4,8 +4,9 @@ module iqt_tb;
 
   // WINDOW CLOSE CONSTANTS
   localparam int SUBBANDS = 8;
-  localparam int D_FFT    = 13;  // valid cycles, FFT input register to output position
-  localparam int D_CLOSE  = 12;  // cycles, that sample at the pins to the write of the last bin
+  localparam int D_FFT    = 13;    // valid cycles, FFT input register to output position
+  localparam int D_CLOSE  = 12;    // cycles, that sample at the pins to the write of the last bin
+  localparam int D_MBIST  = 1348;  // clk_cfg cycles, mbist_running rising to MBIST done rising
 
   // LIMITS
   localparam int LATENCY_LIMIT = 1500;
@@ -37,9 +38,15 @@ module iqt_tb;
   localparam logic [31:0] CORE_RESET    = 32'h0000_0002;
   localparam logic [31:0] MBIST_RUNNING = 32'h0000_0004;
   localparam logic [31:0] BASIS_STALE   = 32'h0000_0008;
+  localparam logic [31:0] PAIR_ERR      = 32'h0000_0010;
   localparam logic [31:0] EDGE_ERR      = 32'h0000_0020;
   localparam logic [31:0] ZERO_DEN      = 32'h0000_0040;
   localparam logic [31:0] STICKY        = 32'h0000_0F70;
+  localparam logic [31:0] ALIGN_ERR     = 32'h0000_0F00;
+  localparam logic [31:0] ALIGN_CAR0    = 32'h0000_0100;
+  localparam logic [31:0] ALIGN_CAR1    = 32'h0000_0200;
+  localparam logic [31:0] ALIGN_CAR2    = 32'h0000_0400;
+  localparam logic [31:0] ALIGN_CAR3    = 32'h0000_0800;
   localparam logic [31:0] MBIST_DONE    = 32'h0001_0000;
   localparam logic [31:0] MBIST_BUSY    = 32'h0002_0000;
   localparam logic [31:0] MBIST_REFUSED = 32'h0004_0000;
@@ -98,7 +105,7 @@ module iqt_tb;
     cycle <= cycle + 1;
 
   // DUT PORTS
-  logic         car_valid = 1'b0;
+  logic [3:0]   car_valid = 4'b0000;
   logic [11:0]  car_i [4];
   logic [11:0]  car_q [4];
   logic [127:0] cor_taps;
@@ -120,16 +127,16 @@ module iqt_tb;
     .clk_cfg       (clk_cfg),
     .rst_core_n    (rst_core_n),
     .rst_cfg_n     (rst_cfg_n),
-    .car0_valid    (car_valid),
+    .car0_valid    (car_valid[0]),
     .car0_i        (car_i[0]),
     .car0_q        (car_q[0]),
-    .car1_valid    (car_valid),
+    .car1_valid    (car_valid[1]),
     .car1_i        (car_i[1]),
     .car1_q        (car_q[1]),
-    .car2_valid    (car_valid),
+    .car2_valid    (car_valid[2]),
     .car2_i        (car_i[2]),
     .car2_q        (car_q[2]),
-    .car3_valid    (car_valid),
+    .car3_valid    (car_valid[3]),
     .car3_i        (car_i[3]),
     .car3_q        (car_q[3]),
     .cor_taps      (cor_taps),
@@ -341,6 +348,8 @@ module iqt_tb;
   int          gap_left = 0;
   longint      gap_end_cycle = 0;
   bit          driven_valid = 0;
+  bit          valid_before = 0;
+  logic [3:0]  valid_late = 4'b0000;    // carriers whose valid follows one cycle behind
   longint      accepted = 0;
 
   bit          counting = 0;
@@ -417,7 +426,8 @@ module iqt_tb;
           car_i[c] = ~car_i[c];
           car_q[c] = car_q[c] ^ 12'h5A5;
         end
-      car_valid = driven_valid;
+      car_valid    = ({4{driven_valid}} & ~valid_late) | ({4{valid_before}} & valid_late);
+      valid_before = driven_valid;
     end
   endtask
 
@@ -1006,6 +1016,100 @@ module iqt_tb;
       fail($sformatf("first update at cycle %0d, the gap ends at cycle %0d", offer_cycle[0], gap_end_cycle));
     else
       note($sformatf("gap ends at cycle %0d, first update at cycle %0d", gap_end_cycle, offer_cycle[0]));
+  endtask
+
+  // CARRIER ALIGNMENT
+  task automatic start_random_stream(input int samples, input logic [31:0] seed);
+    stream_index  = 0;
+    stream_source = 1;
+    stream_length = samples;
+    random_state  = seed;
+    silent_mask   = 4'b0000;
+    gap_at        = -1;
+    gap_length    = 0;
+    counting      = 0;
+    stream_on     = 1;
+  endtask
+
+  task automatic expect_irq(input logic expected, input string what);
+    core_cycles(8);
+    if (irq !== expected)
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+  endtask
+
+  // One run of random samples with the given map and late carriers, then the align_err
+  // bits of STATUS and irq with all four unmasked. The partition asserts that its markers
+  // agree with the received ones, which is the lockstep rule of integration, so assertions
+  // are off through a run that is meant to break it. They come back on at the next start,
+  // when no valid sample is left in the exchange.
+  task automatic align_run(input logic [7:0] map, input logic [3:0] late, input int samples,
+                           input logic [31:0] expected, input string what);
+    stop_run();
+    write_expect(REG_MAP, map, OKAY, "MAP");
+    write_expect(REG_IRQ_MASK, ALIGN_ERR, OKAY, "IRQ_MASK align_err");
+    valid_late = late;
+    if (expected != 0)
+      $assertoff;
+    else
+      $asserton;
+    start_enable();
+    start_random_stream(samples, 32'h5EED_0000 | 32'(map));
+    wait_stream_end();
+    core_cycles(64);
+    read_expect(REG_STATUS, expected, ALIGN_ERR, what);
+    expect_irq(expected != 0, what);
+  endtask
+
+  task automatic test_align();
+    logic [31:0] jobs;
+
+    stop_run();
+    write_expect(REG_STATUS, STICKY, OKAY, "clear sticky bits");
+    write_expect(REG_WINDOW, 32'd32, OKAY, "WINDOW 32");
+
+    // carrier 3 late, paired with carrier 0: both partitions see the other stream off by one
+    align_run(8'h1B, 4'b1000, 64, ALIGN_CAR3 | ALIGN_CAR0, "align_err with carrier 3 late and map 3,2,1,0");
+    write_expect(REG_IRQ_MASK, ALIGN_CAR1 | ALIGN_CAR2, OKAY, "IRQ_MASK carriers 1 and 2");
+    expect_irq(1'b0, "align_err of carriers 0 and 3 masked");
+    write_expect(REG_IRQ_MASK, ALIGN_CAR0, OKAY, "IRQ_MASK carrier 0");
+    expect_irq(1'b1, "align_err of carrier 0 unmasked");
+
+    // The partitions keep align_err until the next start, so a cleared bit must not come back.
+    write_expect(REG_STATUS, ALIGN_CAR0, OKAY, "align_err W1C of carrier 0");
+    read_expect(REG_STATUS, ALIGN_CAR3, ALIGN_ERR, "align_err after clearing carrier 0");
+    expect_irq(1'b0, "align_err of carrier 0 cleared");
+    write_expect(REG_STATUS, ALIGN_CAR3, OKAY, "align_err W1C of carrier 3");
+    write_expect(REG_IRQ_MASK, ALIGN_ERR, OKAY, "IRQ_MASK align_err");
+    start_random_stream(64, 32'h5EED_1B1B);
+    wait_stream_end();
+    core_cycles(64);
+    read_expect(REG_STATUS, 32'h0, ALIGN_ERR, "align_err cleared while the skew goes on");
+    expect_irq(1'b0, "align_err cleared while the skew goes on");
+
+    // a carrier mapped to itself compares its own stream with itself
+    align_run(8'hE1, 4'b1000, 64, 32'h0, "align_err with carrier 3 late and mapped to itself");
+
+    // Carrier 3 late and paired with carrier 1 over two windows. The start has cleared
+    // partition 3, so its bit sets again, and every job fails the pair check because
+    // partitions 1 and 3 multiply bins of neighbouring read steps.
+    align_run(8'h4E, 4'b1000, 600, ALIGN_CAR3 | ALIGN_CAR1, "align_err with carrier 3 late and map 2,3,0,1");
+    stop_run();
+    read_value(REG_JOBS, jobs);
+    if (jobs == 0)
+      fail("no job ended over two skewed windows");
+    else
+      note($sformatf("%0d jobs over two skewed windows", jobs));
+    read_expect(REG_FAILS, jobs, '1, "FAILS over two skewed windows");
+    read_expect(REG_UPDATES, 32'h0, '1, "UPDATES over two skewed windows");
+    read_expect(REG_STATUS, PAIR_ERR, PAIR_ERR, "pair_err over two skewed windows");
+    write_expect(REG_STATUS, STICKY, OKAY, "clear sticky bits");
+    read_expect(REG_STATUS, 32'h0, ALIGN_ERR, "align_err after W1C");
+
+    // aligned valids after a start, over two windows
+    align_run(8'h1B, 4'b0000, 640, 32'h0, "align_err with aligned valids");
+    stop_run();
+    write_expect(REG_IRQ_MASK, 32'h0, OKAY, "IRQ_MASK");
+    stream_on = 0;
   endtask
 
   // RE-ENABLE WITH A CHANGED MAP
@@ -1699,6 +1803,7 @@ module iqt_tb;
   endtask
 
   task automatic test_mbist();
+    logic [3:0]  captured;
     logic [63:0] data;
     logic [12:0] status;
     logic [31:0] value;
@@ -1710,8 +1815,12 @@ module iqt_tb;
     int          grant_cycles;
     int          enable_wins;
     int          mbist_wins;
+    int          zero_words;
+    int          misses;
+    int          done_misses;
+    longint      running_cycle;
+    longint      done_cycle;
     longint      deadline;
-
 
     // IDCODE and BYPASS
     u_tap.idle(1);
@@ -1732,6 +1841,18 @@ module iqt_tb;
     u_tap.scan_dr(9, 64'h0FF, data);
     if (data[8:0] !== 9'h1FE)
       fail($sformatf("unassigned instruction 0101 shifted out 0x%03h, expected BYPASS 0x1FE", data[8:0]));
+
+    // IR scans through Pause-IR, and an empty IR scan, which loads the capture value IDCODE
+    u_tap.scan_ir_paused(IR_IDCODE, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR capture through Pause-IR 0b%b, expected 0b0001", captured));
+    tap_idcode("IDCODE loaded through Pause-IR");
+    u_tap.scan_ir_paused(IR_BYPASS, captured);
+    u_tap.scan_dr(5, 64'h16, data);
+    if (data[4:0] !== 5'h0C)
+      fail($sformatf("BYPASS loaded through Pause-IR shifted out 0x%02h, expected 0x0C", data[4:0]));
+    u_tap.scan_ir_empty();
+    tap_idcode("IDCODE after an empty IR scan");
 
     // MBIST over all ten macros
     load_basis();
@@ -1770,6 +1891,46 @@ module iqt_tb;
       note("MBIST passed on all ten macros");
     read_expect(REG_MBIST, MBIST_DONE, '1, "MBIST register after a pass");
     read_expect(REG_STATUS, BASIS_STALE, BASIS_STALE | MBIST_RUNNING | BUSY, "basis_stale after MBIST");
+
+    // March C- ends with w0 and r0 on every word, so both top SRAMs read back as zeros
+    zero_words = 0;
+    for (int word = 0; word < 256; word++)
+      for (int half = 0; half < 2; half++)
+        for (int window = 0; window < 2; window++) begin
+          axi_read((window == 0 ? BASIS_BASE : HISTORY_BASE) + 16'(8 * word + 4 * half), value, response);
+          if (response !== OKAY || value !== 32'h0) begin
+            zero_words++;
+            if (zero_words <= 4)
+              fail($sformatf("%s word %0d half %0d after MBIST: %s 0x%08h, expected OKAY and zeros",
+                             window == 0 ? "BASIS" : "HISTORY", word, half, response_name(response), value));
+          end
+        end
+    if (zero_words > 4)
+      fail($sformatf("%0d SRAM window reads after MBIST were not zero", zero_words));
+
+    // run length, polled at both clk_cfg phases
+    for (int phase = 0; phase < 2; phase++) begin
+      fork
+        tap_mbist(1, status);
+        begin
+          @(u_tap.dr_exit);
+          #(phase * 2.0 * period_ns);
+          u_axi.poll(REG_STATUS, MBIST_RUNNING, MBIST_RUNNING, 2000, running_cycle, value, misses);
+          if (misses == 0)
+            fail("MBIST running already at the first poll, its rise is not timed");
+          u_axi.poll(REG_MBIST, MBIST_DONE, MBIST_DONE, 4000, done_cycle, value, done_misses);
+        end
+      join
+      if (done_misses == 0)
+        fail("MBIST done already at the first poll, its rise is not timed");
+      note($sformatf("MBIST done %0d clk_cfg cycles after mbist_running (phase %0d)", done_cycle - running_cycle,
+                     phase));
+      if (done_cycle - running_cycle < D_MBIST - 1 || done_cycle - running_cycle > D_MBIST + 1)
+        fail($sformatf("MBIST done rose %0d clk_cfg cycles after mbist_running, expected %0d within one cycle",
+                       done_cycle - running_cycle, D_MBIST));
+      if (value !== MBIST_DONE)
+        fail($sformatf("MBIST register 0x%08h at done, expected a pass", value));
+    end
 
     // basis_stale blocks enable until basis word 255 is written again
     write_expect(REG_CTRL, 32'h1, SLVERR, "enable with basis_stale");
@@ -1931,6 +2092,7 @@ module iqt_tb;
       "gap": begin
         watchdog_cycles = 60000;
         test_gap();
+        test_align();
       end
       "retune": begin
         watchdog_cycles = 100000;

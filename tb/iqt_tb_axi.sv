@@ -333,6 +333,69 @@ module iqt_tb_axi (
     end
   end
 
+  // FAST POLL
+  // ARVALID and RREADY stay high, so the slave takes a read every second clk_cfg cycle.
+  // sample_cycle is the clk_cfg cycle in which the first matching read was accepted, and
+  // the read still in flight at that point is drained before the channel is released.
+  // The caller must not post other reads meanwhile.
+  longint cfg_cycle = 0;
+
+  always @(posedge clk)
+    cfg_cycle <= cfg_cycle + 1;
+
+  task automatic poll(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input int limit, output longint sample_cycle, output logic [31:0] data,
+                      output int misses);
+    bit     matched;
+    int     outstanding;
+    longint taken_cycle;
+    longint deadline;
+
+    matched      = 0;
+    misses       = 0;
+    outstanding  = 0;
+    sample_cycle = -1;
+    data         = 'x;
+    deadline     = cfg_cycle + limit;
+    wait (!read_pending);
+
+    @(posedge clk);
+    #(skew);
+    araddr  = address;
+    arvalid = 1'b1;
+    rready  = 1'b1;
+    forever begin
+      @(negedge clk);
+      if (!rst_n)
+        break;
+      if (rvalid) begin
+        outstanding--;
+        if (!matched && rresp === 2'b00 && (rdata & mask) === (value & mask)) begin
+          matched      = 1;
+          sample_cycle = taken_cycle;
+          data         = rdata;
+        end else if (!matched) begin
+          misses++;
+        end
+      end
+      if (arvalid && arready) begin
+        outstanding++;
+        taken_cycle = cfg_cycle;
+      end
+      @(posedge clk);
+      #(skew);
+      if (matched || cfg_cycle > deadline)
+        arvalid = 1'b0;
+      if (!arvalid && outstanding == 0)
+        break;
+    end
+    arvalid = 1'b0;
+    rready  = 1'b0;
+    if (!matched)
+      fail($sformatf("poll of 0x%04h: no read gave 0x%08h under mask 0x%08h within %0d cycles", address,
+                     value, mask, limit));
+  endtask
+
   // PROTOCOL MONITOR
   // The reset passes a two-stage synchronizer on assertion too, so the ready flags are
   // checked from the third clk_cfg edge inside reset.

@@ -59,6 +59,45 @@ module iqt_tb_tap (
     step(1'b0, 1'b0, unused);
   endtask
 
+  // The IR scan through Exit1-IR and Pause-IR after the capture and half way through the
+  // shift, leaving through Pause-IR and Exit2-IR into Update-IR.
+  task automatic perform_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    logic unused;
+    logic out_bit;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      step(bit_index == 1 || bit_index == 3, code[bit_index], out_bit);
+      captured[bit_index] = out_bit;
+      if (bit_index == 1) begin
+        step(1'b0, 1'b0, unused);
+        step(1'b1, 1'b0, unused);
+        step(1'b0, 1'b0, unused);
+      end
+    end
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture-IR straight to Exit1-IR and Update-IR, which loads the capture value
+  task automatic perform_ir_empty();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic perform_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     logic unused;
     logic out_bit;
@@ -124,10 +163,32 @@ module iqt_tb_tap (
   task automatic scan_ir(input logic [3:0] code, output logic [3:0] captured);
     wait (!scan_pending);
     scan_instruction = 1;
+    scan_paused      = 0;
+    scan_length      = 4;
     scan_in          = {60'h0, code};
     scan_pending     = 1;
     wait (!scan_pending);
     captured = scan_out[3:0];
+  endtask
+
+  task automatic scan_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    wait (!scan_pending);
+    scan_instruction = 1;
+    scan_paused      = 1;
+    scan_length      = 4;
+    scan_in          = {60'h0, code};
+    scan_pending     = 1;
+    wait (!scan_pending);
+    captured = scan_out[3:0];
+  endtask
+
+  task automatic scan_ir_empty();
+    wait (!scan_pending);
+    scan_instruction = 1;
+    scan_paused      = 0;
+    scan_length      = 0;
+    scan_pending     = 1;
+    wait (!scan_pending);
   endtask
 
   task automatic scan_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
@@ -156,7 +217,13 @@ module iqt_tb_tap (
     logic [3:0] captured;
     forever begin
       wait (scan_pending);
-      if (scan_instruction) begin
+      if (scan_instruction && scan_length == 0) begin
+        perform_ir_empty();
+        scan_out = '0;
+      end else if (scan_instruction && scan_paused) begin
+        perform_ir_paused(scan_in[3:0], captured);
+        scan_out = {60'h0, captured};
+      end else if (scan_instruction) begin
         perform_ir(scan_in[3:0], captured);
         scan_out = {60'h0, captured};
       end else if (scan_length == 0) begin
