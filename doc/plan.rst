@@ -353,8 +353,8 @@ For each carrier ``c``, bin ``b`` of the pair and ``m = map[c]``:
   Q30, through a pipelined reciprocal.
 * Pair check: ``C_c(b)`` must equal ``C_m(-b)`` exactly, in both components.
 
-Both points of the bin (``g = 16c + j`` for the two ``j`` of the bin) get the same
-``w`` and flag, and each is written to the history SRAM at ``{slot[1:0], g[5:0]}`` as
+Each bin is solved once, one bin every eight cycles. Both points of the bin
+(``g = 16c + j`` for the two ``j`` of the bin) get the same ``w`` and flag, and each is written to the history SRAM at ``{slot[1:0], g[5:0]}`` as
 ``{w_i[31:0], w_q[31:0]}``, where the slot is the job number since start mod 4.
 
 Edge check: for ``c = 0 .. 2``, ``|w_x(16c + 15) - w_x(16c + 16)|`` must not exceed
@@ -368,8 +368,13 @@ Projection (``top_project``)
 * ``w18_x = sat18(rsr(w_x, 14))`` (Q16).
 * Basis word ``{q[1:0], g[5:0]}``: bits 15:0 ``B[2q][g].i``, 31:16 ``B[2q][g].q``,
   47:32 ``B[2q+1][g].i``, 63:48 ``B[2q+1][g].q``, Q15.
-* Four basis words per point, ``q`` the fast index, two complex MACs per cycle:
-  ``acc_i += Bi w18_i - Bq w18_q``, ``acc_q += Bi w18_q + Bq w18_i``, exact in 42 bits.
+* Four basis words per point, ``q`` the fast index: ``acc_i += Bi w18_i - Bq w18_q``,
+  ``acc_q += Bi w18_q + Bq w18_i``, exact in 42 bits.
+* Both points of a bin carry the same ``w``, so ``B[n][g0] w + B[n][g1] w`` equals
+  ``(B[n][g0] + B[n][g1]) w`` exactly. The projection reads the bin's eight basis words
+  (``{q, g0}`` and ``{q, g1}`` in turn), adds the two points' coefficients per tap and
+  makes one complex MAC per cycle on the sums. This does the work of two complex MACs per
+  cycle with half the multipliers, and keeps eight cycles per bin.
 * Taps: ``t_x = sat8(rsr(acc_x, 24))``, tap ``n`` in ``cor_taps[16n +: 16]`` with I in the
   low byte.
 

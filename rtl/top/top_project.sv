@@ -24,7 +24,7 @@ module top_project (
 
   // TOKENS
   logic        point_in;
-  logic [10:1] token;   // token[n]: component I of a point arrived n cycles ago
+  logic [17:1] token;   // token[n]: component I of a bin arrived n cycles ago
 
   assign point_in = w_valid && !w_is_q;
 
@@ -32,7 +32,7 @@ module top_project (
     if (rst)
       token <= '0;
     else
-      token <= {token[9:1], point_in};
+      token <= {token[16:1], point_in};
   end
 
   // W TO Q16
@@ -53,133 +53,231 @@ module top_project (
       w18_q <= w18;
   end
 
-  // POINT OPERANDS
+  // BIN OPERANDS
   // Each complex MAC uses three products: k1 = c (a + b), k2 = a (d - c), k3 = b (c + d),
   // with real part k1 - k3 and imaginary part k1 + k2 for B = a + jb and w = c + jd.
   logic signed [17:0] op_c;
   logic signed [18:0] op_dm;
   logic signed [18:0] op_dp;
-  logic [5:0]         point_g;
+  logic [4:0]         bin_g;     // point g0 >> 1
   logic               mac_first;
   logic               mac_last;
-  logic               tap_last;
 
   always_ff @(posedge clk) begin
-    if (token[3]) begin
+    if (token[5]) begin
       op_c  <= w18_i;
       op_dm <= w18_q - w18_i;
       op_dp <= w18_q + w18_i;
     end
     if (token[1])
-      point_g <= w_point;
-    if (token[5]) begin
-      mac_first <= point_g == 6'd8;
-      mac_last  <= point_g == 6'd49;
+      bin_g <= w_point[5:1];
+    if (token[7]) begin
+      mac_first <= bin_g == 5'd4;
+      mac_last  <= bin_g == 5'd24;
     end
-    tap_last <= mac_last;
   end
 
   // BASIS READ
-  assign bas_req  = token[2] || token[3] || token[4] || token[5];
-  assign bas_addr = {token[4] || token[5], token[3] || token[5], point_g};
+  // Words {q, g0} and {q, g1} for q = 0..3, so that both points of a tap pair are in
+  // hand after every second read.
+  logic [7:0] read_step;
 
-  // BASIS WORD
-  logic [1:0][15:0]        basis_a;   // [tap of word] B.i
-  logic [1:0][15:0]        basis_b;   // B.q
-  logic [1:0][16:0]        basis_sum;
+  assign read_step = token[9:2];
+  assign bas_req   = |read_step;
+  assign bas_addr  = {|read_step[7:4], |{read_step[7:6], read_step[3:2]}, bin_g,
+                      |{read_step[7], read_step[5], read_step[3], read_step[1]}};
+
+  // PRE-ADD
+  // w is the same at both points of a bin, so B[n][g0] w + B[n][g1] w is computed as
+  // (B[n][g0] + B[n][g1]) w, which is exact. The second tap of a word waits in the spare
+  // register and moves to the front in the next cycle, so no select sits before the
+  // multipliers.
+  logic [63:0]             basis_word;
+  logic [63:0]             basis_first;
+  logic [1:0][16:0]        pre_a;       // [tap of word] B.i sum
+  logic [1:0][16:0]        pre_b;       // B.q sum
+  logic [1:0][17:0]        pre_ab;
+  logic signed [16:0]      front_a;
+  logic signed [16:0]      front_b;
+  logic signed [17:0]      front_ab;
+  logic [51:0]             spare;       // {ab, b, a} of the second tap
   logic                    clk_basis;
+  logic                    pre_load;
 
   iqt_clkgate u_gate_basis (
     .clk     (clk),
-    .en      (token[3] || token[4] || token[5] || token[6]),
+    .en      (|token[10:3]),
     .rst     (rst),
     .test_en (scan_en),
     .gclk    (clk_basis)
   );
 
   always_ff @(posedge clk_basis) begin
-    for (int t = 0; t < 2; t++) begin
-      basis_a[t]   <= bas_rdata[32*t +: 16];
-      basis_b[t]   <= bas_rdata[32*t + 16 +: 16];
-      basis_sum[t] <= {bas_rdata[32*t + 15], bas_rdata[32*t +: 16]}
-                    + {bas_rdata[32*t + 31], bas_rdata[32*t + 16 +: 16]};
+    basis_word  <= bas_rdata;
+    basis_first <= basis_word;
+  end
+
+  for (genvar t = 0; t < 2; t++) begin : g_pre
+    logic signed [15:0] first_i;
+    logic signed [15:0] first_q;
+    logic signed [15:0] second_i;
+    logic signed [15:0] second_q;
+
+    assign first_i  = basis_first[32*t +: 16];
+    assign first_q  = basis_first[32*t + 16 +: 16];
+    assign second_i = basis_word[32*t +: 16];
+    assign second_q = basis_word[32*t + 16 +: 16];
+    assign pre_a[t]  = 17'(first_i) + 17'(second_i);
+    assign pre_b[t]  = 17'(first_q) + 17'(second_q);
+    assign pre_ab[t] = 18'(first_i) + 18'(second_i) + 18'(first_q) + 18'(second_q);
+  end
+
+  assign pre_load = token[5] || token[7] || token[9] || token[11];
+
+  always_ff @(posedge clk) begin
+    if (pre_load) begin
+      front_a  <= pre_a[0];
+      front_b  <= pre_b[0];
+      front_ab <= pre_ab[0];
+      spare    <= {pre_ab[1], pre_b[1], pre_a[1]};
+    end else begin
+      {front_ab, front_b, front_a} <= spare;
     end
   end
 
   // PRODUCTS
   // The w side of every product is split at bit 9 so that each stage multiplies by
   // nine or ten bits only.
-  logic signed [1:0][25:0] k1_low;
-  logic signed [1:0][25:0] k1_high;
-  logic signed [1:0][25:0] k2_low;
-  logic signed [1:0][25:0] k2_high;
-  logic signed [1:0][25:0] k3_low;
-  logic signed [1:0][25:0] k3_high;
-  logic signed [1:0][34:0] k1;
-  logic signed [1:0][34:0] k2;
-  logic signed [1:0][34:0] k3;
+  logic signed [27:0] k1_low;
+  logic signed [27:0] k1_high;
+  logic signed [27:0] k2_low;
+  logic signed [27:0] k2_high;
+  logic signed [27:0] k3_low;
+  logic signed [27:0] k3_high;
+  logic signed [36:0] k1;
+  logic signed [36:0] k2;
+  logic signed [36:0] k3;
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      k1_low[t]  <= $signed(basis_sum[t]) * $signed({1'b0, op_c[8:0]});
-      k1_high[t] <= $signed(basis_sum[t]) * $signed(op_c[17:9]);
-      k2_low[t]  <= $signed(basis_a[t]) * $signed({1'b0, op_dm[8:0]});
-      k2_high[t] <= $signed(basis_a[t]) * $signed(op_dm[18:9]);
-      k3_low[t]  <= $signed(basis_b[t]) * $signed({1'b0, op_dp[8:0]});
-      k3_high[t] <= $signed(basis_b[t]) * $signed(op_dp[18:9]);
-    end
+    k1_low  <= front_ab * $signed({1'b0, op_c[8:0]});
+    k1_high <= front_ab * $signed(op_c[17:9]);
+    k2_low  <= front_a * $signed({1'b0, op_dm[8:0]});
+    k2_high <= front_a * $signed(op_dm[18:9]);
+    k3_low  <= front_b * $signed({1'b0, op_dp[8:0]});
+    k3_high <= front_b * $signed(op_dp[18:9]);
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 2; t++) begin
-      k1[t] <= 35'($signed(k1_low[t])) + (35'($signed(k1_high[t])) <<< 9);
-      k2[t] <= 35'($signed(k2_low[t])) + (35'($signed(k2_high[t])) <<< 9);
-      k3[t] <= 35'($signed(k3_low[t])) + (35'($signed(k3_high[t])) <<< 9);
-    end
+    k1 <= {28'($signed(k1_low[27:9])) + k1_high, k1_low[8:0]};
+    k2 <= {28'($signed(k2_low[27:9])) + k2_high, k2_low[8:0]};
+    k3 <= {28'($signed(k3_low[27:9])) + k3_high, k3_low[8:0]};
   end
 
   // ACCUMULATORS
-  // Four entries, one per basis word q, rotate so that the word being added is always at
-  // the front. Three-operand sums go through a carry-save row to keep one carry chain.
-  function automatic logic [41:0] add3(input logic [41:0] x, input logic [41:0] y,
-                                       input logic [41:0] z, input logic carry_in);
-    logic [41:0] sum_bits;
-    logic [41:0] carry_bits;
+  // Eight entries, one per tap, rotate so that the tap being added is always at the
+  // front. Each 42-bit sum is split into a low half of 21 bits, and a high half that is
+  // added one cycle later with both carries of the low half. Both queues rotate eight
+  // times per bin, so every tap is back in place at the end of a bin.
+  function automatic logic [22:0] add3_low(input logic [20:0] x, input logic [20:0] y,
+                                           input logic [20:0] z, input logic carry_in);
+    logic [20:0] sum_bits;
+    logic [20:0] carry_bits;
+    logic [21:0] total;
     sum_bits   = x ^ y ^ z;
     carry_bits = (x & y) | (x & z) | (y & z);
-    add3       = sum_bits + {carry_bits[40:0], carry_in};
+    total      = {1'b0, sum_bits} + {1'b0, carry_bits[19:0], carry_in};
+    add3_low   = {carry_bits[20], total};
   endfunction
 
-  logic [3:0][1:0][1:0][41:0] acc;   // [q][tap of word][I, Q]
-  logic [1:0][1:0][41:0]      acc_new;
-  logic                       mac_valid;
-  logic                       clk_acc;
+  function automatic logic [20:0] add3_high(input logic [20:0] x, input logic [20:0] y,
+                                            input logic [20:0] z, input logic [1:0] carry_in);
+    logic [20:0] sum_bits;
+    logic [20:0] carry_bits;
+    sum_bits   = x ^ y ^ z;
+    carry_bits = (x & y) | (x & z) | (y & z);
+    add3_high  = sum_bits + {carry_bits[19:0], carry_in[1]} + 21'(carry_in[0]);
+  endfunction
 
-  assign mac_valid = token[6] || token[7] || token[8] || token[9];
+  logic [7:0][1:0][20:0] acc_low;    // [tap][I, Q]
+  logic [7:0][1:0][20:0] acc_high;
+  logic [7:0][1:0][41:0] acc;
+  logic [1:0][20:0]      low_new;
+  logic [1:0][20:0]      high_new;
+  logic [1:0][1:0]       low_carry;  // [I, Q] {csa, cpa}
+  logic [15:0]           upper_k1;
+  logic [15:0]           upper_k2;
+  logic [15:0]           upper_k3;
+  logic                  high_first;
+  logic                  high_last;
+  logic                  clk_low;
+  logic                  clk_high;
 
-  for (genvar t = 0; t < 2; t++) begin : g_mac
-    logic [41:0] front_i;
-    logic [41:0] front_q;
+  for (genvar x = 0; x < 2; x++) begin : g_low
+    logic [20:0] front;
+    logic [20:0] other;
+    logic [22:0] sum;
 
-    assign front_i = mac_first ? 42'd0 : acc[0][t][0];
-    assign front_q = mac_first ? 42'd0 : acc[0][t][1];
-    assign acc_new[t][0] = add3(front_i, 42'($signed(k1[t])), ~42'($signed(k3[t])), 1'b1);
-    assign acc_new[t][1] = add3(front_q, 42'($signed(k1[t])), 42'($signed(k2[t])), 1'b0);
+    assign front = mac_first ? 21'd0 : acc_low[0][x];
+    assign other = (x == 0) ? ~k3[20:0] : k2[20:0];
+    assign sum   = add3_low(front, k1[20:0], other, x == 0);
+
+    assign low_new[x] = sum[20:0];
+
+    always_ff @(posedge clk) begin
+      low_carry[x] <= sum[22:21];
+    end
   end
 
-  iqt_clkgate u_gate_acc (
+  always_ff @(posedge clk) begin
+    upper_k1    <= k1[36:21];
+    upper_k2    <= k2[36:21];
+    upper_k3    <= k3[36:21];
+    high_first  <= mac_first;
+    high_last   <= mac_last;
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : g_high
+    logic [20:0] front;
+    logic [20:0] other;
+
+    assign front = high_first ? 21'd0 : acc_high[0][x];
+    assign other = (x == 0) ? ~21'($signed(upper_k3)) : 21'($signed(upper_k2));
+
+    assign high_new[x] = add3_high(front, 21'($signed(upper_k1)), other, low_carry[x]);
+  end
+
+  iqt_clkgate u_gate_low (
     .clk     (clk),
-    .en      (mac_valid),
+    .en      (|token[15:8]),
     .rst     (rst),
     .test_en (scan_en),
-    .gclk    (clk_acc)
+    .gclk    (clk_low)
   );
 
-  always_ff @(posedge clk_acc) begin
-    acc <= {acc_new, acc[3:1]};
+  iqt_clkgate u_gate_high (
+    .clk     (clk),
+    .en      (|token[16:9]),
+    .rst     (rst),
+    .test_en (scan_en),
+    .gclk    (clk_high)
+  );
+
+  always_ff @(posedge clk_low) begin
+    acc_low <= {low_new, acc_low[7:1]};
+  end
+
+  always_ff @(posedge clk_high) begin
+    acc_high <= {high_new, acc_high[7:1]};
+  end
+
+  for (genvar n = 0; n < 8; n++) begin : g_acc
+    assign acc[n][0] = {acc_high[n][0], acc_low[n][0]};
+    assign acc[n][1] = {acc_high[n][1], acc_low[n][1]};
   end
 
   // TAPS
+  // rsr(acc, 24) needs bits 41:23 only, so the taps are taken from the high queue as each
+  // final high half lands at its back.
   function automatic logic [7:0] to_tap(input logic [41:0] value);
     logic signed [19:0] rounded;
     rounded = ($signed({value[41], value[41:23]}) + 20'sd1) >>> 1;
@@ -191,10 +289,15 @@ module top_project (
       to_tap = rounded[7:0];
   endfunction
 
+  logic tap_last;
   logic tap_shift;
   logic clk_taps;
 
-  assign tap_shift = tap_last && (token[7] || token[8] || token[9] || token[10]);
+  always_ff @(posedge clk) begin
+    tap_last <= high_last;
+  end
+
+  assign tap_shift = tap_last && (|token[17:10]);
 
   iqt_clkgate u_gate_taps (
     .clk     (clk),
@@ -205,14 +308,13 @@ module top_project (
   );
 
   always_ff @(posedge clk_taps) begin
-    upd_taps <= {to_tap(acc[3][1][1]), to_tap(acc[3][1][0]),
-                 to_tap(acc[3][0][1]), to_tap(acc[3][0][0]), upd_taps[127:32]};
+    upd_taps <= {to_tap(acc[7][1]), to_tap(acc[7][0]), upd_taps[127:16]};
   end
 
   // JOB END
   logic job_end;
 
-  assign job_end = tap_last && token[10];
+  assign job_end = tap_last && token[17];
 
   always_ff @(posedge clk) begin
     if (rst) begin

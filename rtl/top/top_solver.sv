@@ -16,7 +16,7 @@ module top_solver (
   output logic                   his_req,
   output logic [7:0]             his_addr,
   output logic [63:0]            his_data,
-  output logic                   w_valid,      // w_value holds one component of point w_point
+  output logic                   w_valid,      // w_value holds one component of the bin at w_point
   output logic                   w_is_q,
   output logic [31:0]            w_value,
   output logic [5:0]             w_point,
@@ -25,30 +25,32 @@ module top_solver (
   output logic                   flag_zero_den
 );
 
-  localparam int LAST_TOKEN = 39;
+  localparam int LAST_TOKEN = 49;
 
-  // POINT SEQUENCER
+  // BIN SEQUENCER
+  // One bin every eight cycles. Both response points of a bin share its w, so each bin
+  // is solved once and written to the history twice.
   logic       run;
-  logic [1:0] phase;
-  logic [3:0] point;
+  logic [2:0] phase;
+  logic [2:0] bin;
   logic [2:0] pair;
   logic       two_bin;
-  logic       last_point;
+  logic       last_bin;
   logic       issue;
 
-  logic [LAST_TOKEN:1] token;   // token[n]: a point was issued n cycles ago
+  logic [LAST_TOKEN:1] token;   // token[n]: a bin was issued n cycles ago
 
-  assign two_bin    = pair[1:0] != 2'd0;
-  assign last_point = two_bin ? (point == 4'd15) : (point == 4'd7);
-  assign pair_load  = !run && pair_ready;
-  assign issue      = run && (phase == 2'd0);
+  assign two_bin   = pair[1:0] != 2'd0;
+  assign last_bin  = two_bin ? (bin == 3'd7) : (bin == 3'd3);
+  assign pair_load = !run && pair_ready;
+  assign issue     = run && (phase == 3'd0);
 
   // The pair counter starts each job at 7 so that the first load makes it 0.
   always_ff @(posedge clk) begin
     if (rst || start) begin
       run   <= 1'b0;
       phase <= '0;
-      point <= '0;
+      bin   <= '0;
       pair  <= 3'd7;
     end else begin
       if (job_start)
@@ -56,13 +58,13 @@ module top_solver (
       if (pair_load) begin
         run   <= 1'b1;
         phase <= '0;
-        point <= '0;
+        bin   <= '0;
         pair  <= pair + 3'd1;
       end else if (run) begin
-        phase <= phase + 2'd1;
-        if (phase == 2'd3) begin
-          point <= point + 4'd1;
-          if (last_point)
+        phase <= phase + 3'd1;
+        if (phase == 3'd7) begin
+          bin <= bin + 3'd1;
+          if (last_bin)
             run <= 1'b0;
         end
       end
@@ -77,9 +79,8 @@ module top_solver (
   end
 
   // OPERAND SELECT
-  // The own point is read from the hold buffer in phase 0 and its partner (map[c], -b)
-  // in phase 1, so one multiplexer serves both. Every bin is issued twice, once for each
-  // of its two response points (point[0]), to keep one point every four cycles.
+  // The own bin is read from the hold buffer in phase 0 and its partner (map[c], -b)
+  // in phase 1, so one multiplexer serves both.
   logic [1:0]  own_carrier;
   logic        own_bin;
   logic [1:0]  partner_carrier;
@@ -90,7 +91,7 @@ module top_solver (
   logic [37:0] sel_cross_i;
   logic [37:0] sel_cross_q;
   logic [37:0] sel_power;
-  logic [3:0]  own_column;
+  logic [2:0]  own_column;
 
   // The hold buffer is read through flat copies, because Icarus cannot select a
   // packed array with two variable indices.
@@ -102,40 +103,48 @@ module top_solver (
   assign flat_cross_q = hold_cross_q;
   assign flat_power   = hold_power;
 
-  assign own_carrier     = two_bin ? point[3:2] : point[2:1];
-  assign own_bin         = two_bin && point[1];
+  assign own_carrier     = two_bin ? bin[2:1] : bin[1:0];
+  assign own_bin         = two_bin && bin[0];
   assign partner_carrier = cfg_map[2*own_carrier +: 2];
-  assign partner_bin     = two_bin && !point[1];
+  assign partner_bin     = two_bin && !bin[0];
   assign sel_carrier     = phase[0] ? partner_carrier : own_carrier;
   assign sel_bin         = phase[0] ? partner_bin : own_bin;
   assign sel_word        = {sel_carrier, sel_bin};
   assign sel_cross_i     = flat_cross_i[38*sel_word +: 38];
   assign sel_cross_q     = flat_cross_q[38*sel_word +: 38];
   assign sel_power       = flat_power[38*sel_word +: 38];
-  assign own_column      = {own_bin ? 3'd4 - pair : pair + 3'd4, point[0]};
+  assign own_column      = own_bin ? 3'd4 - pair : pair + 3'd4;
 
   logic [37:0] own_cross_i;
   logic [37:0] own_cross_q;
   logic [37:0] own_power;
-  logic [5:0]  own_point;
+  logic [5:0]  own_point;   // first point of the bin, the second is own_point + 1
 
   always_ff @(posedge clk) begin
     if (issue) begin
       own_cross_i <= sel_cross_i;
       own_cross_q <= sel_cross_q;
       own_power   <= sel_power;
-      own_point   <= {own_carrier, own_column};
+      own_point   <= {own_carrier, own_column, 1'b0};
     end
   end
 
   // DENOMINATOR AND PAIR CHECK
+  logic [20:0] denom_low;     // {carry, bits 19:0}
+  logic [17:0] power_upper;
+  logic [17:0] partner_upper;
   logic [38:0] denom;
   logic        pair_bad;
 
   always_ff @(posedge clk) begin
     if (token[1]) begin
-      denom <= {own_power[37], own_power} + {sel_power[37], sel_power};
+      denom_low     <= {1'b0, own_power[19:0]} + {1'b0, sel_power[19:0]};
+      power_upper   <= own_power[37:20];
+      partner_upper <= sel_power[37:20];
     end
+    if (token[2])
+      denom <= {19'($signed(power_upper)) + 19'($signed(partner_upper)) + 19'(denom_low[20]),
+                denom_low[19:0]};
   end
 
   assign pair_bad = (sel_cross_i != own_cross_i) || (sel_cross_q != own_cross_q);
@@ -169,7 +178,7 @@ module top_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (token[2]) begin
+    if (token[3]) begin
       norm_upper  <= norm_upper_next;
       shift_upper <= shift_upper_next;
       denom_zero  <= denom == '0;
@@ -194,17 +203,17 @@ module top_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (token[3]) begin
+    if (token[4]) begin
       mant <= norm_lower[38:15];
       expo <= 6'd38 - {shift_upper, shift_lower};
     end
   end
 
   // SIDE CHAIN
-  // Stage k moves with divider unit k, so every point in flight keeps its own C and e.
-  logic [6:1][88:0] side;   // {cross_i, cross_q, point, zero, e}
+  // Stage k moves with divider unit k, so every bin in flight keeps its own C and e.
+  logic [3:1][88:0] side;   // {cross_i, cross_q, point, zero, e}
 
-  for (genvar k = 1; k <= 6; k++) begin : g_side
+  for (genvar k = 1; k <= 3; k++) begin : g_side
     logic        clk_side;
     logic [88:0] side_in;
     logic [88:0] side_stage;
@@ -217,7 +226,7 @@ module top_solver (
 
     iqt_clkgate u_gate (
       .clk     (clk),
-      .en      (token[4*k]),
+      .en      (token[8*k-3]),
       .rst     (rst),
       .test_en (scan_en),
       .gclk    (clk_side)
@@ -232,17 +241,17 @@ module top_solver (
 
   // RECIPROCAL
   // Restoring division of 2^47 - 1 by mant, one quotient bit per cycle. Unit k holds a
-  // point for four cycles and produces quotient bits 27-4k down to 24-4k.
-  logic [6:0][23:0] rem;
-  logic [6:0][23:0] div;
-  logic [83:0]      quotient;   // unit k at [2k(k-1) +: 4k]
+  // bin for eight cycles and produces quotient bits 31-8k down to 24-8k.
+  logic [3:0][23:0] rem;
+  logic [3:0][23:0] div;
+  logic [47:0]      quotient;   // unit k at [4k(k-1) +: 8k]
 
   assign rem[0] = 24'h7FFFFF;
   assign div[0] = mant;
 
-  for (genvar k = 1; k <= 6; k++) begin : g_divider
-    localparam int BASE  = 2 * k * (k - 1);
-    localparam int WIDTH = 4 * k;
+  for (genvar k = 1; k <= 3; k++) begin : g_divider
+    localparam int BASE  = 4 * k * (k - 1);
+    localparam int WIDTH = 8 * k;
 
     logic             load;
     logic             active;
@@ -256,8 +265,8 @@ module top_solver (
     logic [23:0]      div_stage;
     logic [WIDTH-1:0] quotient_stage;
 
-    assign load    = token[4*k];
-    assign active  = token[4*k] || token[4*k+1] || token[4*k+2] || token[4*k+3];
+    assign load    = token[8*k-3];
+    assign active  = |token[8*k-3 +: 8];
     assign rem_in  = load ? rem[k-1] : rem_stage;
     assign div_in  = load ? div[k-1] : div_stage;
     assign trial   = {rem_in, 1'b1};
@@ -279,11 +288,11 @@ module top_solver (
 
     if (k == 1) begin : g_first
       always_ff @(posedge clk_unit) begin
-        quotient_stage <= load ? {3'b000, bit_out} : {quotient_stage[WIDTH-2:0], bit_out};
+        quotient_stage <= load ? {7'd0, bit_out} : {quotient_stage[WIDTH-2:0], bit_out};
       end
     end else begin : g_next
       always_ff @(posedge clk_unit) begin
-        quotient_stage <= load ? {3'b000, quotient[BASE-WIDTH+4 +: WIDTH-4], bit_out}
+        quotient_stage <= load ? {7'd0, quotient[BASE-WIDTH+8 +: WIDTH-8], bit_out}
                                : {quotient_stage[WIDTH-2:0], bit_out};
       end
     end
@@ -294,52 +303,38 @@ module top_solver (
   end
 
   // MULTIPLY OPERANDS
-  // The multiplier operands are registered in the order of use (I low, I high, Q low,
-  // Q high), so no select sits in front of the partial products.
+  // One 38x6 product per cycle, I over four cycles and then Q. The reciprocal rotates by
+  // six bits every cycle, so its low six bits feed the multiplier without a select and
+  // are back at r[5:0] when Q starts.
   logic [23:0]        mul_recip;
   logic [37:0]        mul_cross_q;
   logic [5:0]         mul_point;
   logic               mul_zero;
   logic [5:0]         mul_expo;
-  logic               clk_mul;
   logic signed [37:0] mul_x;
-  logic [11:0]        mul_half;
 
-  iqt_clkgate u_gate_mul (
-    .clk     (clk),
-    .en      (token[28]),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (clk_mul)
-  );
-
-  always_ff @(posedge clk_mul) begin
-    mul_recip <= quotient[60 +: 24];
-    {mul_cross_q, mul_point, mul_zero, mul_expo} <= side[6][50:0];
+  always_ff @(posedge clk) begin
+    if (token[29]) begin
+      {mul_cross_q, mul_point, mul_zero, mul_expo} <= side[3][50:0];
+      mul_recip <= quotient[24 +: 24];
+    end else begin
+      mul_recip <= {mul_recip[5:0], mul_recip[23:6]};
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (token[28])
-      mul_x <= side[6][88:51];
-    else if (token[30])
+    if (token[29])
+      mul_x <= side[3][88:51];
+    else if (token[33])
       mul_x <= mul_cross_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (token[28])
-      mul_half <= quotient[60 +: 12];
-    else if (token[29] || token[31])
-      mul_half <= mul_recip[23:12];
-    else if (token[30])
-      mul_half <= mul_recip[11:0];
-  end
-
   // PRODUCT C * r
-  // Each cycle multiplies one component by one half of r, split again into two 38x6
-  // products. The two wide sums are each split at a register into a low part with its
-  // carry and a high part, to keep every carry chain within one stage.
-  logic signed [43:0] part_low;
-  logic signed [43:0] part_high;
+  // Two consecutive 38x6 products form a 12-bit half of r, and the two halves form the
+  // product. Each wide sum is split at a register into a low part with its carry and a
+  // high part, to keep every carry chain within one stage.
+  logic signed [43:0] part;
+  logic signed [43:0] part_keep;
   logic [28:0]        half_low;      // {carry, bits 27:0}
   logic signed [15:0] half_upper_a;
   logic signed [21:0] half_upper_b;
@@ -350,19 +345,19 @@ module top_solver (
   logic signed [61:0] product;
 
   always_ff @(posedge clk) begin
-    part_low  <= mul_x * $signed({1'b0, mul_half[5:0]});
-    part_high <= mul_x * $signed({1'b0, mul_half[11:6]});
+    part      <= mul_x * $signed({1'b0, mul_recip[5:0]});
+    part_keep <= part;
   end
 
   always_ff @(posedge clk) begin
-    half_low     <= {{1'b0, part_low[27:6]} + {1'b0, part_high[21:0]}, part_low[5:0]};
-    half_upper_a <= part_low[43:28];
-    half_upper_b <= part_high[43:22];
+    half_low     <= {{1'b0, part_keep[27:6]} + {1'b0, part[21:0]}, part_keep[5:0]};
+    half_upper_a <= part_keep[43:28];
+    half_upper_b <= part[43:22];
     half_product <= {22'(half_upper_a) + half_upper_b + 22'(half_low[28]), half_low[27:0]};
   end
 
   always_ff @(posedge clk) begin
-    if (token[32] || token[34])
+    if (token[34] || token[38])
       low_keep <= half_product;
   end
 
@@ -375,9 +370,6 @@ module top_solver (
 
   // SHIFT AND SATURATE
   // rsr(v, e - 6) is computed as (((v << 7) >>> e) + 1) >>> 1, which also covers e < 6.
-  logic [5:0]         stage_expo;
-  logic               stage_zero;
-  logic [5:0]         stage_point;
   logic [5:0]         sh_expo;
   logic signed [68:0] scaled;
   logic               scaled_fits;
@@ -388,13 +380,11 @@ module top_solver (
   logic               out_zero;
 
   always_ff @(posedge clk) begin
-    if (token[32]) begin
-      stage_expo  <= mul_expo;
-      stage_zero  <= mul_zero;
-      stage_point <= mul_point;
+    if (token[37]) begin
+      sh_expo  <= mul_expo;
+      w_point  <= mul_point;
+      out_zero <= mul_zero;
     end
-    if (token[34])
-      sh_expo <= stage_expo;
   end
 
   assign scaled = $signed({product, 7'd0}) >>> sh_expo;
@@ -420,23 +410,26 @@ module top_solver (
     w_value <= w_next;
   end
 
-  // OUTPUT POINT
+  assign w_valid = token[40] || token[44];
+  assign w_is_q  = token[44];
+
+  // HISTORY WRITE
+  // The two points of the bin are written four cycles apart, so the engine keeps the
+  // history SRAM in one cycle of four as before.
   logic [31:0] w_i_keep;
+  logic [63:0] his_word;
+  logic [4:0]  his_bin;
   logic [1:0]  job_slot;
 
   always_ff @(posedge clk) begin
-    if (token[35]) begin
-      w_point  <= stage_point;
-      out_zero <= stage_zero;
-    end
-    if (token[37])
+    if (token[40])
       w_i_keep <= w_value;
+    if (token[44]) begin
+      his_word <= {w_i_keep, w_value};
+      his_bin  <= w_point[5:1];
+    end
   end
 
-  assign w_valid = token[37] || token[39];
-  assign w_is_q  = token[39];
-
-  // HISTORY WRITE
   always_ff @(posedge clk) begin
     if (rst || start)
       job_slot <= '0;
@@ -444,13 +437,14 @@ module top_solver (
       job_slot <= job_slot + 2'd1;
   end
 
-  assign his_req  = token[39];
-  assign his_addr = {job_slot, w_point};
-  assign his_data = {w_i_keep, w_value};
+  assign his_req  = token[45] || token[49];
+  assign his_addr = {job_slot, his_bin, token[49]};
+  assign his_data = his_word;
 
   // EDGE CHECK
-  // Points 16c+15 (c = 0..2) are queued one component at a time and meet points 16c+16
-  // in the same order, so one subtractor serves all six comparisons.
+  // Points 16c+15 (c = 0..2, the second point of bin 16c+14) are queued one component at
+  // a time and meet points 16c+16 in the same order, so one subtractor serves all six
+  // comparisons.
   logic [5:0][32:0]   edge_queue;   // {zero, w}
   logic               edge_push;
   logic               edge_pop;
@@ -462,7 +456,7 @@ module top_solver (
   logic               edge_skip_mag;
   logic               clk_edge;
 
-  assign edge_push = (w_point[3:0] == 4'd15) && (w_point[5:4] != 2'd3);
+  assign edge_push = (w_point[3:0] == 4'd14) && (w_point[5:4] != 2'd3);
   assign edge_pop  = (w_point[3:0] == 4'd0) && (w_point[5:4] != 2'd0);
 
   iqt_clkgate u_gate_edge (
@@ -503,7 +497,7 @@ module top_solver (
     end else begin
       if (token[1] && pair_bad)
         flag_pair_err <= 1'b1;
-      if (token[3] && denom_zero)
+      if (token[4] && denom_zero)
         flag_zero_den <= 1'b1;
       if (edge_check_mag && !edge_skip_mag && edge_mag > cfg_edge)
         flag_edge_err <= 1'b1;

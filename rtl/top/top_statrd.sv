@@ -93,8 +93,10 @@ module top_statrd (
   logic       issue;
   logic       reply;
   logic       reply_bin;
-  logic       reply_clear;
   logic       reply_last;
+  logic       high_valid;   // high halves of the accumulators are written
+  logic       high_bin;
+  logic       high_last;
 
   assign two_bin   = read_pair[1:0] != 2'd0;
   assign slot_done = !two_bin || read_bin;
@@ -127,7 +129,7 @@ module top_statrd (
           read_index <= read_index + 5'd1;
       end
 
-      if (reply && reply_last)
+      if (high_valid && high_last)
         acc_full <= 1'b1;
       else if (pair_load)
         acc_full <= 1'b0;
@@ -160,49 +162,101 @@ module top_statrd (
 
   assign reply       = &st_rvalid;
   assign reply_bin   = tag_line[4][2];
-  assign reply_clear = tag_line[4][1];
   assign reply_last  = tag_line[4][0];
 
   // ACCUMULATORS
-  logic [3:0][2:0][37:0] acc_bin0;   // [carrier][cross I, cross Q, power]
-  logic [3:0][2:0][37:0] acc_bin1;
-  logic [3:0][2:0][37:0] acc_sum;
-  logic                  clk_bin0;
-  logic                  clk_bin1;
+  // Each 38-bit sum is split into a low half, added as the reply arrives, and a high half
+  // that takes the low carry one cycle later. The same bin may be hit in consecutive
+  // cycles, which the skew handles because each half only depends on its own last value.
+  logic [1:0][3:0][2:0][18:0] acc_low;    // [bin][carrier][cross I, cross Q, power]
+  logic [1:0][3:0][2:0][18:0] acc_high;
+  logic [3:0][2:0][18:0]      low_next;
+  logic [3:0][2:0][18:0]      high_next;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      high_valid <= 1'b0;
+    else
+      high_valid <= reply;
+  end
+
+  always_ff @(posedge clk) begin
+    high_bin  <= reply_bin;
+    high_last <= reply_last;
+  end
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     for (genvar f = 0; f < 3; f++) begin : g_field
+      logic        low_bin_sel;
+      logic        low_clear_sel;
+      logic        high_bin_sel;
+      logic        high_clear_sel;
       logic [31:0] term;
-      logic [37:0] base;
+      logic [18:0] low_base;
+      logic [19:0] low_sum;
+      logic        low_carry;
+      logic [12:0] term_upper;
+      logic [18:0] high_base;
 
-      assign term = st_rdata[96*c + 64 - 32*f +: 32];
-      assign base = reply_clear ? 38'd0 : (reply_bin ? acc_bin1[c][f] : acc_bin0[c][f]);
-      assign acc_sum[c][f] = base + {{6{term[31]}}, term};
+      // Every adder has its own select registers, loaded from the tag line one stage
+      // early. The keep attribute stops synthesis from merging them back into one
+      // register with a fanout of 912.
+      (* keep *) always_ff @(posedge clk) begin
+        low_bin_sel    <= tag_line[3][2];
+        low_clear_sel  <= tag_line[3][1];
+        high_bin_sel   <= low_bin_sel;
+        high_clear_sel <= low_clear_sel;
+      end
+
+      assign term     = st_rdata[96*c + 64 - 32*f +: 32];
+      assign low_base = (low_bin_sel ? acc_low[1][c][f] : acc_low[0][c][f]) & {19{!low_clear_sel}};
+      assign low_sum  = {1'b0, low_base} + {1'b0, term[18:0]};
+
+      always_ff @(posedge clk) begin
+        low_carry  <= low_sum[19];
+        term_upper <= term[31:19];
+      end
+
+      assign high_base = (high_bin_sel ? acc_high[1][c][f] : acc_high[0][c][f]) & {19{!high_clear_sel}};
+
+      assign low_next[c][f]  = low_sum[18:0];
+      assign high_next[c][f] = high_base + {{6{term_upper[12]}}, term_upper} + 19'(low_carry);
     end
   end
 
-  iqt_clkgate u_gate_bin0 (
-    .clk     (clk),
-    .en      (reply && !reply_bin),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (clk_bin0)
-  );
+  for (genvar b = 0; b < 2; b++) begin : g_bin
+    logic clk_low;
+    logic clk_high;
 
-  iqt_clkgate u_gate_bin1 (
-    .clk     (clk),
-    .en      (reply && reply_bin),
-    .rst     (rst),
-    .test_en (scan_en),
-    .gclk    (clk_bin1)
-  );
+    iqt_clkgate u_gate_low (
+      .clk     (clk),
+      .en      (reply && (reply_bin == 1'(b))),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (clk_low)
+    );
 
-  always_ff @(posedge clk_bin0) begin
-    acc_bin0 <= acc_sum;
-  end
+    iqt_clkgate u_gate_high (
+      .clk     (clk),
+      .en      (high_valid && (high_bin == 1'(b))),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (clk_high)
+    );
 
-  always_ff @(posedge clk_bin1) begin
-    acc_bin1 <= acc_sum;
+    logic [3:0][2:0][18:0] low_stage;
+    logic [3:0][2:0][18:0] high_stage;
+
+    always_ff @(posedge clk_low) begin
+      low_stage <= low_next;
+    end
+
+    always_ff @(posedge clk_high) begin
+      high_stage <= high_next;
+    end
+
+    assign acc_low[b]  = low_stage;
+    assign acc_high[b] = high_stage;
   end
 
   // HOLD BUFFER
@@ -218,9 +272,9 @@ module top_statrd (
 
   for (genvar c = 0; c < 4; c++) begin : g_hold
     always_ff @(posedge clk_hold) begin
-      hold_cross_i[c] <= {acc_bin1[c][0], acc_bin0[c][0]};
-      hold_cross_q[c] <= {acc_bin1[c][1], acc_bin0[c][1]};
-      hold_power[c]   <= {acc_bin1[c][2], acc_bin0[c][2]};
+      hold_cross_i[c] <= {acc_high[1][c][0], acc_low[1][c][0], acc_high[0][c][0], acc_low[0][c][0]};
+      hold_cross_q[c] <= {acc_high[1][c][1], acc_low[1][c][1], acc_high[0][c][1], acc_low[0][c][1]};
+      hold_power[c]   <= {acc_high[1][c][2], acc_low[1][c][2], acc_high[0][c][2], acc_low[0][c][2]};
     end
   end
 
