@@ -1,0 +1,133 @@
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import odb
+
+from floorplan_common import CORE_MARGIN, ROW_HEIGHT, SITE_WIDTH, Session, cell_area, place_macro, um
+
+session = Session("iqt_top", "settings_top.tcl")
+block = session.block
+insts = list(block.getInsts())
+partitions = {inst.getName(): inst for inst in insts if inst.getMaster().getName() == "iqt_carrier"}
+srams = {inst.getName(): inst for inst in insts if inst.getMaster().getName() == "fakeram_256x64"}
+part_width = partitions["u_carrier0"].getMaster().getWidth() / 1000
+part_height = partitions["u_carrier0"].getMaster().getHeight() / 1000
+sram_width = srams["u_basis.u_macro"].getMaster().getWidth() / 1000
+sram_height = srams["u_basis.u_macro"].getMaster().getHeight() / 1000
+
+# DIE SIZE
+# A 2 x 2 array of partitions with a west margin and channels between them, under a band
+# that holds the top's own logic and both SRAMs. The band is an upright SRAM plus its
+# routing margin tall, and grows where the top's cells would fill more of it than the
+# band utilization.
+channel = session.number("channel_um")
+west_margin = session.number("west_margin_um")
+core_width = math.ceil((west_margin + 2 * part_width + channel) / SITE_WIDTH) * SITE_WIDTH
+own_area = cell_area(block)
+band_fill = own_area / session.number("band_utilization") / core_width
+band_height = max(sram_height + session.number("band_margin_um"), band_fill)
+band_height = math.ceil(band_height / ROW_HEIGHT) * ROW_HEIGHT
+array_height = math.ceil((2 * part_height + channel) / ROW_HEIGHT) * ROW_HEIGHT
+core_height = array_height + band_height
+margin = CORE_MARGIN
+width = core_width + 2 * margin
+height = core_height + 2 * margin
+print(f"floorplan: own cells and SRAMs {own_area:.1f} um2, band {band_height:.2f} um, "
+      f"core {core_width:.3f} x {core_height:.3f} um")
+session.tcl(f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width:.3f} {height:.3f}}} "
+            f"-core_area {{{margin:.3f} {margin:.3f} {margin + core_width:.3f} {margin + core_height:.3f}}}")
+session.tcl(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+
+# PARTITIONS
+# Columns sit east of the west margin and rows north of the south edge, all in R0.
+west_column = margin + west_margin
+east_column = west_column + part_width + channel
+south_row = margin
+north_row = south_row + part_height + channel
+band_south = margin + array_height
+for name, x, y in (("u_carrier0", west_column, north_row), ("u_carrier1", west_column, south_row),
+                   ("u_carrier2", east_column, north_row), ("u_carrier3", east_column, south_row)):
+    place_macro(partitions[name], x, y, "R0")
+
+# SRAMS
+# Both stand upright against the north edge, back to back above the solver and projection,
+# with the basis SRAM's pins facing west and the history SRAM's facing east into the band.
+# A narrow channel between SRAM pin edges filled with their port logic and could not be
+# legalized, so the gap between the backs is only the two halos.
+sram_gap = session.number("sram_gap_um")
+sram_y = margin + core_height - sram_height
+basis_x = margin + 0.70 * core_width - sram_gap / 2 - sram_width
+history_x = basis_x + sram_width + sram_gap
+place_macro(srams["u_basis.u_macro"], basis_x, sram_y, "R0")
+place_macro(srams["u_history.u_macro"], history_x, sram_y, "MY")
+
+# PINS
+# Samples enter on the west edge beside their input registers. car2 and car3 cross the die
+# along the horizontal channel to their registers in the vertical channel. AXI lands above
+# the slave at the west end of the band, the link on the east edge of the band, and the
+# clocks and resets above the clock trunk in the vertical channel. The TAP and test pins
+# reach the TAP up the vertical channel from the south edge.
+die = (width, height)
+horizontal = session.setting("pin_layer_horizontal")
+vertical = session.setting("pin_layer_vertical")
+carrier_y = {0: north_row, 1: south_row}
+for c in (0, 1):
+    names = session.port_names([f"car{c}_valid", f"car{c}_i", f"car{c}_q"])
+    session.place_pins(names, horizontal, "west", carrier_y[c] + 0.30 * part_height,
+                       carrier_y[c] + 0.70 * part_height, die)
+crossing = session.port_names(["car2_valid", "car2_i", "car2_q", "car3_valid", "car3_i", "car3_q"])
+session.place_pins(crossing, horizontal, "west", south_row + part_height + 0.5,
+                   north_row - 0.5, die)
+trunk_x = east_column - channel / 2
+session.place_pins(session.port_names(["clk_core", "clk_cfg", "rst_core_n", "rst_cfg_n"]), vertical,
+                   "north", trunk_x - 2, trunk_x + 2, die)
+axi = session.port_names(["s_axi_awvalid", "s_axi_awready", "s_axi_awaddr", "s_axi_awprot",
+                          "s_axi_wvalid", "s_axi_wready", "s_axi_wdata", "s_axi_wstrb",
+                          "s_axi_bvalid", "s_axi_bready", "s_axi_bresp", "s_axi_arvalid",
+                          "s_axi_arready", "s_axi_araddr", "s_axi_arprot", "s_axi_rvalid",
+                          "s_axi_rready", "s_axi_rdata", "s_axi_rresp", "irq"])
+session.place_pins(axi, vertical, "north", west_column, west_column + 0.35 * core_width, die)
+link = session.port_names(["cor_valid", "cor_bank", "cor_ready", "cor_live_bank", "cor_taps"])
+session.place_pins(link, horizontal, "east", band_south + 2, margin + core_height - 2, die)
+test = session.port_names(["tck", "tms", "tdi", "trst_n", "tdo", "test_mode", "scan_en", "scan_in", "scan_out"])
+session.place_pins(test, vertical, "south", trunk_x - channel / 2 + 1, trunk_x + channel / 2 - 1, die)
+missing = session.unplaced_ports()
+if missing:
+    raise SystemExit(f"floorplan: ports without a side: {' '.join(missing)}")
+
+# REGIONS
+# The carrier input registers are fenced beside the in_* pins of their partitions, in the
+# west margin for car0 and car1 and in the vertical channel for car2 and car3. The band
+# itself is not fenced: a fence around it left cells that the legalizer could not place,
+# and soft or hard blockages over the channels made the global placer diverge.
+def input_register(inst, c):
+    return inst.getName().startswith((f"in_i\\[{c}\\]", f"in_q\\[{c}\\]", f"in_valid\\[{c}\\]"))
+
+
+def fence(name, box, members):
+    region = odb.dbRegion_create(block, name)
+    region.setRegionType("INCLUSIVE")
+    odb.dbBox_create(region, *[um(v) for v in box])
+    group = odb.dbGroup_create(region, name)
+    for inst in members:
+        group.addInst(inst)
+    print(f"floorplan: region {name} holds {len(members)} instances")
+
+
+logic = [inst for inst in insts if not inst.getMaster().isBlock()]
+for c, x0, x1, row in ((0, margin, west_column, north_row), (1, margin, west_column, south_row),
+                       (2, east_column - channel, east_column, north_row),
+                       (3, east_column - channel, east_column, south_row)):
+    box = (x0, row + 0.30 * part_height - 2, x1, row + 0.70 * part_height + 2)
+    fence(f"car{c}_inputs", box, [inst for inst in logic if input_register(inst, c)])
+
+# TAPS
+halo = session.setting("macro_halo_um")
+session.tcl(f"tapcell -distance {session.setting('tap_distance_um')} -tapcell_master TAPCELL_ASAP7_75t_R "
+            f"-endcap_master TAPCELL_ASAP7_75t_R -halo_width_x {halo} -halo_width_y {halo}")
+
+# POWER GRID
+session.finish("pdn_top.tcl", {})

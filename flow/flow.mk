@@ -1,0 +1,148 @@
+BUILD ?= build
+PYTHON ?= python3
+THREADS ?= 6
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+FLOW := flow
+STAMP := $(PYTHON) $(FLOW)/stamp.py
+CARRIER := $(BUILD)/iqt_carrier
+TOP := $(BUILD)/iqt_top
+
+# The flow implements the functional mode; sign-off reads the other modes itself.
+TOOL_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) FLOW_DIR=$(CURDIR)/$(FLOW) SIGNOFF_MODE=func
+CARRIER_ENV := $(TOOL_ENV) LEVEL_DIR=$(CARRIER) SDC_FILE=constraints/iqt_carrier.sdc SETTINGS=settings_carrier.tcl
+TOP_ENV := $(TOOL_ENV) LEVEL_DIR=$(TOP) SDC_FILE=constraints/iqt_top.sdc SETTINGS=settings_top.tcl \
+	PARTITION_DIR=$(CARRIER)/views
+
+CARRIER_RTL := rtl/common/*.sv rtl/carrier/*.sv
+TOP_RTL := rtl/common/*.sv rtl/carrier/*.sv rtl/top/*.sv
+CARRIER_GROUPS := u_fft u_reorder u_xcorr u_accum u_stats u_ctrl u_mbist
+TOP_GROUPS := u_axi u_xbar u_engine.u_statrd u_engine.u_solver u_engine.u_project u_corlink u_tap u_mbist
+
+.PHONY: synth-carrier floorplan-carrier place-carrier views-carrier cts-carrier synth-top floorplan-top place-top ci-place flow-force
+
+flow-force:
+
+synth-carrier: $(CARRIER)/1_synth.v
+floorplan-carrier: $(CARRIER)/2_floorplan.odb
+place-carrier: $(CARRIER)/3_place.odb
+views-carrier: $(CARRIER)/views/iqt_carrier.lef
+cts-carrier: $(CARRIER)/4_cts.odb
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+
+# SYNTHESIS
+$(CARRIER)/1_synth.hash: flow-force
+	@$(STAMP) $@ $(CARRIER_RTL) $(FLOW)/synth.tcl $(FLOW)/iqt_clkgate_icg.v $(FLOW)/settings_carrier.tcl
+
+$(CARRIER)/1_synth.v: $(CARRIER)/1_synth.hash
+	@mkdir -p $(CARRIER)/logs
+	DESIGN=iqt_carrier OUT_DIR=$(CARRIER) RTL_FILES="$(CARRIER_RTL)" CLOCK_PERIOD_PS=1000 \
+	PLATFORM_SCRIPTS=$(FLOW_HOME)/scripts $(TOOL_ENV) \
+	$(YOSYS) -c $(FLOW)/synth.tcl > $(CARRIER)/logs/1_synth.log 2>&1
+
+$(TOP)/1_synth.hash: flow-force
+	@$(STAMP) $@ $(TOP_RTL) $(FLOW)/synth.tcl $(FLOW)/iqt_clkgate_icg.v $(FLOW)/settings_top.tcl
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.hash
+	@mkdir -p $(TOP)/logs
+	DESIGN=iqt_top OUT_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES=iqt_carrier CLOCK_PERIOD_PS=1000 \
+	PLATFORM_SCRIPTS=$(FLOW_HOME)/scripts $(TOOL_ENV) \
+	$(YOSYS) -c $(FLOW)/synth.tcl > $(TOP)/logs/1_synth.log 2>&1
+
+# FLOORPLAN
+$(CARRIER)/2_floorplan.hash: $(CARRIER)/1_synth.v flow-force
+	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/floorplan_carrier.py $(FLOW)/floorplan_common.py $(FLOW)/scan_swap.py \
+	$(FLOW)/pdn_carrier.tcl $(FLOW)/lefs.tcl $(FLOW)/libs.tcl $(FLOW)/settings_carrier.tcl
+
+$(CARRIER)/2_floorplan.odb: $(CARRIER)/2_floorplan.hash
+	$(CARRIER_ENV) $(OPENROAD) -python -exit $(FLOW)/floorplan_carrier.py > $(CARRIER)/logs/2_floorplan.log 2>&1
+
+$(TOP)/2_floorplan.hash: $(TOP)/1_synth.v $(CARRIER)/views/iqt_carrier.lef flow-force
+	@$(STAMP) $@ $(TOP)/1_synth.v $(CARRIER)/views/* constraints/iqt_top.sdc $(FLOW)/floorplan_top.py $(FLOW)/floorplan_common.py \
+	$(FLOW)/scan_swap.py $(FLOW)/pdn_top.tcl $(FLOW)/lefs.tcl $(FLOW)/libs.tcl $(FLOW)/settings_top.tcl
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.hash
+	$(TOP_ENV) $(OPENROAD) -python -exit $(FLOW)/floorplan_top.py > $(TOP)/logs/2_floorplan.log 2>&1
+
+# PLACEMENT
+$(CARRIER)/3_1_global.hash: $(CARRIER)/2_floorplan.odb flow-force
+	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/place_global.tcl $(FLOW)/libs.tcl $(FLOW)/settings_carrier.tcl
+
+$(CARRIER)/3_1_global.odb: $(CARRIER)/3_1_global.hash
+	$(CARRIER_ENV) $(OPENROAD) -exit $(FLOW)/place_global.tcl > $(CARRIER)/logs/3_1_global.log 2>&1
+
+$(CARRIER)/3_2_scan.hash: $(CARRIER)/3_1_global.odb flow-force
+	@$(STAMP) $@ $< $(FLOW)/scan_stitch.py
+
+$(CARRIER)/3_2_scan.odb: $(CARRIER)/3_2_scan.hash
+	$(OPENROAD) -python -exit $(FLOW)/scan_stitch.py --in $(CARRIER)/3_1_global.odb --out $@ --chains 4 \
+	--record $(CARRIER)/scan_chains.json > $(CARRIER)/logs/3_2_scan.log 2>&1
+
+$(CARRIER)/3_place.hash: $(CARRIER)/3_2_scan.odb flow-force
+	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/place_detail.tcl $(FLOW)/picture.tcl $(FLOW)/picture.py $(FLOW)/libs.tcl \
+	$(FLOW)/settings_carrier.tcl
+
+$(CARRIER)/3_place.odb: $(CARRIER)/3_place.hash
+	$(CARRIER_ENV) $(OPENROAD) -exit $(FLOW)/place_detail.tcl > $(CARRIER)/logs/3_place.log 2>&1
+	PICTURE_DB=$@ PICTURE=$(CARRIER)/3_place.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit $(FLOW)/picture.tcl > $(CARRIER)/logs/3_place_picture.log 2>&1
+	$(OPENROAD) -python -exit $(FLOW)/picture.py --odb $@ --out $(CARRIER)/3_place_groups.png \
+	--groups $(CARRIER_GROUPS) >> $(CARRIER)/logs/3_place_picture.log 2>&1
+
+$(TOP)/3_1_global.hash: $(TOP)/2_floorplan.odb flow-force
+	@$(STAMP) $@ $< constraints/iqt_top.sdc $(FLOW)/place_global.tcl $(FLOW)/libs.tcl $(FLOW)/settings_top.tcl
+
+$(TOP)/3_1_global.odb: $(TOP)/3_1_global.hash
+	$(TOP_ENV) $(OPENROAD) -exit $(FLOW)/place_global.tcl > $(TOP)/logs/3_1_global.log 2>&1
+
+$(TOP)/3_2_scan.hash: $(TOP)/3_1_global.odb $(CARRIER)/3_place.odb flow-force
+	@$(STAMP) $@ $< $(CARRIER)/scan_chains.json $(FLOW)/scan_stitch.py
+
+$(TOP)/3_2_scan.odb: $(TOP)/3_2_scan.hash
+	$(OPENROAD) -python -exit $(FLOW)/scan_stitch.py --in $(TOP)/3_1_global.odb --out $@ --chains 5 \
+	--partition-record $(CARRIER)/scan_chains.json --record $(TOP)/scan_chains.json > $(TOP)/logs/3_2_scan.log 2>&1
+
+$(TOP)/3_place.hash: $(TOP)/3_2_scan.odb flow-force
+	@$(STAMP) $@ $< constraints/iqt_top.sdc $(FLOW)/place_detail.tcl $(FLOW)/picture.tcl $(FLOW)/picture.py $(FLOW)/libs.tcl \
+	$(FLOW)/settings_top.tcl
+
+$(TOP)/3_place.odb: $(TOP)/3_place.hash
+	$(TOP_ENV) $(OPENROAD) -exit $(FLOW)/place_detail.tcl > $(TOP)/logs/3_place.log 2>&1
+	PICTURE_DB=$@ PICTURE=$(TOP)/3_place.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit $(FLOW)/picture.tcl > $(TOP)/logs/3_place_picture.log 2>&1
+	$(OPENROAD) -python -exit $(FLOW)/picture.py --odb $@ --out $(TOP)/3_place_groups.png \
+	--groups $(TOP_GROUPS) >> $(TOP)/logs/3_place_picture.log 2>&1
+
+# CLOCK TREE
+$(CARRIER)/4_cts.hash: $(CARRIER)/3_place.odb flow-force
+	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/cts.tcl $(FLOW)/libs.tcl $(FLOW)/settings_carrier.tcl
+
+$(CARRIER)/4_cts.odb: $(CARRIER)/4_cts.hash
+	$(CARRIER_ENV) $(OPENROAD) -exit $(FLOW)/cts.tcl > $(CARRIER)/logs/4_cts.log 2>&1
+
+# PARTITION VIEWS
+$(CARRIER)/views.hash: $(CARRIER)/3_place.odb flow-force
+	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/views.tcl $(FLOW)/libs.tcl
+
+$(CARRIER)/views/iqt_carrier.lef: $(CARRIER)/views.hash
+	$(CARRIER_ENV) CORNERS=ss $(OPENROAD) -exit $(FLOW)/views.tcl > $(CARRIER)/logs/views_ss.log 2>&1
+	$(CARRIER_ENV) CORNERS=tt $(OPENROAD) -exit $(FLOW)/views.tcl > $(CARRIER)/logs/views_tt.log 2>&1
+	$(CARRIER_ENV) CORNERS=ff $(OPENROAD) -exit $(FLOW)/views.tcl > $(CARRIER)/logs/views_ff.log 2>&1
+
+# CI
+# Placement must leave no endpoint unconstrained, no SDC name unmatched in any mode, no
+# illegal macro and no unconnected supply.
+ci-place: $(CARRIER)/3_place.odb
+	@for mode in func shift bist; do \
+	  $(CARRIER_ENV) SIGNOFF_MODE=$$mode CI_DB=$(CARRIER)/3_place.odb \
+	  $(OPENROAD) -exit $(FLOW)/ci_checks.tcl > $(CARRIER)/logs/ci_$$mode.log 2>&1 \
+	  || { echo "ci-place: checks failed in $$mode, see $(CARRIER)/logs/ci_$$mode.log"; exit 1; }; \
+	  if grep -E "STA-0(349|351|354|361|363|366|471)" $(CARRIER)/logs/ci_$$mode.log; then \
+	    echo "ci-place: the SDC names objects that do not exist in $$mode"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --level iqt_carrier --odb $(CARRIER)/3_place.odb
+	@echo "ci-place: passed"

@@ -1,0 +1,31 @@
+Run table
+=========
+
+One row for each trial of the flow. Timing is at SS (setup) and FF (hold) with estimated
+parasitics, and with ideal clocks except after the tree. Overflow is the global placer's
+congestion estimate (share of tiles over capacity), since global routing has not run. Area
+is the design area that OpenROAD reports after placement, partitions and SRAMs included.
+
+=========================  ===============  ========  ==========  =========  ========  =====  ==========
+Run                        Stage reached    WNS (ps)  TNS (ns)    Hold (ps)  Overflow  DRC    Area (um2)
+=========================  ===============  ========  ==========  =========  ========  =====  ==========
+carrier 1, raw ports       placement        -95.8     -6.31       -9.4       n/a       n/a    n/a
+carrier 2, scan_en free    placement        -1240.6   -2577.08    1.8        n/a       n/a    n/a
+carrier 3, cfg 600 ps      placement        -105.8    -2.27       1.8        n/a       n/a    n/a
+carrier 4, cfg 350 ps      placement        +21.2     0.00        -3.8       10.7%     n/a    4,824
+carrier 5, first tree      clock tree       -72.7     -0.58       +5.0       n/a       n/a    n/a
+top 1, tck flops           global place     n/a       n/a         n/a        n/a       n/a    n/a
+top 2, facing SRAMs        global place     n/a       n/a         n/a        n/a       n/a    n/a
+top 3, band fence          global place     n/a       n/a         n/a        n/a       n/a    n/a
+top 4, blockages           global place     n/a       n/a         n/a        n/a       n/a    n/a
+top 5, input fences        placement        -621.7    -301.98     -6.4       58.0%     n/a    44,938
+top 6, new RTL, band 45%   placement        -425.1    -36.51      -8.3       53.9%     n/a    43,605
+=========================  ===============  ========  ==========  =========  ========  =====  ==========
+
+Cell counts: ``iqt_carrier`` had 33,835 cells after synthesis at ``SUBBANDS = 16`` (carrier
+runs 1 and 2) and has 28,496 placed at 8, against 25,000 planned. The choice of ``N`` is
+recorded in ``synth_subbands``. ``iqt_top`` has 34,114 cells of its own after synthesis and 44,939 placed
+(43,419 and 57,955 on the RTL of top run 5), against 16,000 planned. DRC is not counted before routing.
+
+Details: the partition in ``carrier_place``, the top in ``top_place``, and the floorplan check
+with its failing inputs in ``floorplan_check``.

@@ -1,0 +1,107 @@
+Top placement
+=============
+
+The top ``iqt_top`` was placed with the four partitions as fixed macros, from the partition's
+placed abstract and its timing views at SS and FF, each written in a session of its own
+corner (``make place-top``). The views come from placement with estimated parasitics and
+ideal clocks, so every path through a partition is an estimate.
+
+Floorplan
+---------
+
+The partition die is 108.054 x 83.700 um. The array takes a 10 um west margin, two columns,
+a 10 um vertical channel, two rows and a 10 um horizontal channel, which gives a core width
+of 236.142 um.
+
+The band along the north edge must hold the top's own cells and both SRAMs. The design plan
+(section Floorplan) makes it as tall as an SRAM (42 um) plus its routing margin, taken as
+10 um. At that height the 6,648.7 um2 of own cells and SRAMs would fill 54% of the band
+before repair, so the floorplan grows the band until they fill 45% of it. This gives
+62.64 um, a core of 236.142 x 240.300 um and a die of 238.302 x 242.460 um.
+
+* The partitions are placed in R0 (u_carrier0 NW, u_carrier1 SW, u_carrier2 NE,
+  u_carrier3 SE).
+* Both SRAMs stand upright against the north edge at 70% of the width, back to back, the
+  basis SRAM in R0 with its pins west and the history SRAM in MY with its pins east.
+* The carrier input registers are fenced beside the ``in_*`` pins of their partitions, in the
+  west margin for car0 and car1 and in the vertical channel for car2 and car3.
+* The grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8 um over the whole die
+  (stitched onto the partitions' M6 straps), and M8 and M9 at 25 um. M9 carries the pins.
+
+Trials
+------
+
+1. Scan stitching stopped on 28 flops of the tck domain outside the TAP (the status
+   synchronizers). The swap now leaves every flop on tck plain, found by tracing its
+   clock pin to the port, instead of matching TAP names.
+2. The SRAMs first faced each other across a 12 um channel. The legalizer could not place
+   21 cells that the global placer had packed into it (DPL-0017). The SRAMs now stand back
+   to back with only their halos between them.
+3. A fence around the whole band also ended in DPL-0017, on cells in the open band.
+4. Soft and then hard placement blockages over the channels made the global placer
+   diverge at its first iteration (GPL-0304), with or without the band fence.
+5. Without a band fence or blockages the top placed (-621.7 ps, on the earlier top RTL
+   with 43,419 cells). The first stitch of this run missed the partitions, because
+   timing-driven placement had buffered ``scan_in[k]`` on its way to ``u_carrier0``. The
+   stitcher now follows nets through such buffers and removes the ones it leaves without
+   load.
+6. On the current top RTL (34,114 cells) a band filled to 50% made the global placer
+   diverge late (GPL-0307). At 45% it placed.
+
+Result
+------
+
+============================  ==============================================
+Instances                     44,939 of the top's own, 34,114 after synthesis
+Scan                          7,072 flops, chains of 5,059, 5,059, 5,059, 5,044 and 423
+WNS, TNS at SS (clk_core)     -425.1 ps, -36.5 ns
+clk_cfg and tck               met (worst clk_cfg +226.3 ps)
+Hold at FF                    -8.3 ps, ideal clocks
+Global placement overflow     54% of tiles over the estimate, total 2,867
+============================  ==============================================
+
+The worst paths are in the solver, 31 cells deep with 5 buffers:
+
+::
+
+   Startpoint: u_engine.u_solver.pair[1]$_SDFFE_PP1P_
+   Endpoint: u_engine.u_solver.denom_low[19]$_DFFE_PP_
+   u_engine.u_solver.denom_low[19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  946.83 1371.94 -425.10 (VIOLATED)
+
+This needs RTL work in ``top_solver`` (the denominator sum behind the pair select takes more
+than one stage). On the earlier RTL the worst path ran from ``u_engine.u_statrd.tag_line[14]``
+into ``u_engine.u_statrd.acc_bin0[416]``, 43 cells deep (17 buffers), where one tag bit fans
+out to 912 accumulator bits before a 38-bit add. We did not change the RTL.
+
+Pictures: ``build/iqt_top/3_place.png`` and ``build/iqt_top/3_place_groups.png``.
+
+Constraints
+-----------
+
+The crossings between tck and clk_cfg are bounded by ``set_max_delay -ignore_clock_latency``
+of 2 ns with ``set_false_path -hold``, and tck has no clock group. We tried adding
+``set_clock_groups -asynchronous`` between tck and the other clocks on the placed top.
+OpenSTA then reports no path from tck to clk_cfg at all, not even with ``-unconstrained``,
+so the group would remove the bound that the crossing needs.
+
+::
+
+   u_mbist.u_request_sync.stage1$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1972.21  112.20 1860.01 (MET)
+   GROUPS
+   No paths found.
+
+The CI checks of the partition (``check_setup``, unmatched names, macros, supplies) also pass
+on the placed top in all three modes.
+
+Open items
+----------
+
+* The top has 2.8 times the planned 16,000 instances, and the band is 62.64 um tall rather
+  than 52 um.
+* Without a fence or blockage the statistics read and the crossbar spill into the
+  horizontal channel, the west margin and the vertical channel. This breaks the rule
+  that the channels hold only repeaters, clock buffers and input registers.
+* The global-placement congestion estimate is far over in the band. Global routing was
+  not run.
+* Clock tree, hold repair, routing and flat timing against the partition's netlist are
+  not done.
