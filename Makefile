@@ -2,7 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci test model-test unit bench function early floorplan-check signoff handoff lock clean-signoff
+.PHONY: pictures all ci test model-test unit bench function early floorplan-check signoff handoff lock clean-signoff
 
 all: place-carrier place-top
 
@@ -41,3 +41,11 @@ lock:
 
 clean-signoff:
 	rm -rf $(BUILD)/signoff
+
+# PICTURES FOR THE DOCUMENTS
+# Small pictures of the placed levels, committed under doc/pictures.
+pictures:
+	PICTURE_DB=$(BUILD)/iqt_carrier/3_place.odb PICTURE=$(CURDIR)/doc/pictures/iqt_carrier_place.png \
+	PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	PICTURE_DB=$(BUILD)/iqt_top/3_place.odb PICTURE=$(CURDIR)/doc/pictures/iqt_top_place.png \
+	PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl

@@ -1,2 +1,6 @@
 read_db $::env(PICTURE_DB)
-save_image -resolution 0.05 $::env(PICTURE)
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE)
