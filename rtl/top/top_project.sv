@@ -146,31 +146,86 @@ module top_project (
   end
 
   // PRODUCTS
-  // The w side of every product is split at bit 9 so that each stage multiplies by
-  // nine or ten bits only.
-  logic signed [27:0] k1_low;
-  logic signed [27:0] k1_high;
-  logic signed [27:0] k2_low;
-  logic signed [27:0] k2_high;
-  logic signed [27:0] k3_low;
-  logic signed [27:0] k3_high;
-  logic signed [36:0] k1;
-  logic signed [36:0] k2;
-  logic signed [36:0] k3;
+  // Each product is reduced to a sum row and a carry row in its first stage. The low 21
+  // bits are resolved in the next stage, in time for the low accumulator half, and the
+  // upper 16 bits one stage later with that carry, in time for the high half.
+  function automatic logic [73:0] carry_save(input logic [36:0] a, input logic [36:0] b,
+                                             input logic [36:0] c);
+    logic [36:0] majority;
+    majority   = (a & b) | (a & c) | (b & c);
+    carry_save = {majority[35:0], 1'b0, a ^ b ^ c};
+  endfunction
+
+  // The row of the sign bit of y is added inverted, and its +1 enters the free bit 0 of
+  // the last carry row.
+  function automatic logic [73:0] product_rows(input logic signed [17:0] x,
+                                               input logic signed [18:0] y);
+    logic [36:0] x_ext;
+    logic [36:0] level0 [19];
+    logic [36:0] level1 [13];
+    logic [36:0] level2 [9];
+    logic [36:0] level3 [6];
+    logic [36:0] level4 [4];
+    logic [36:0] level5 [3];
+    logic [73:0] pair;
+
+    x_ext = 37'(x);
+    for (int i = 0; i < 18; i++)
+      level0[i] = (x_ext & {37{y[i]}}) << i;
+    level0[18] = ~((x_ext & {37{y[18]}}) << 18);
+
+    for (int t = 0; t < 6; t++) begin
+      pair            = carry_save(level0[3*t], level0[3*t+1], level0[3*t+2]);
+      level1[2*t]     = pair[36:0];
+      level1[2*t+1]   = pair[73:37];
+    end
+    level1[12] = level0[18];
+
+    for (int t = 0; t < 4; t++) begin
+      pair            = carry_save(level1[3*t], level1[3*t+1], level1[3*t+2]);
+      level2[2*t]     = pair[36:0];
+      level2[2*t+1]   = pair[73:37];
+    end
+    level2[8] = level1[12];
+
+    for (int t = 0; t < 3; t++) begin
+      pair            = carry_save(level2[3*t], level2[3*t+1], level2[3*t+2]);
+      level3[2*t]     = pair[36:0];
+      level3[2*t+1]   = pair[73:37];
+    end
+
+    for (int t = 0; t < 2; t++) begin
+      pair            = carry_save(level3[3*t], level3[3*t+1], level3[3*t+2]);
+      level4[2*t]     = pair[36:0];
+      level4[2*t+1]   = pair[73:37];
+    end
+
+    pair      = carry_save(level4[0], level4[1], level4[2]);
+    level5[0] = pair[36:0];
+    level5[1] = pair[73:37];
+    level5[2] = level4[3];
+
+    pair         = carry_save(level5[0], level5[1], level5[2]);
+    product_rows = {pair[73:38], 1'b1, pair[36:0]};
+  endfunction
+
+  logic [2:0][73:0] rows;          // [k1, k2, k3] {carry, sum}
+  logic [2:0][21:0] k_low;         // {carry, bits 20:0}
+  logic [2:0][15:0] rows_sum_up;
+  logic [2:0][15:0] rows_carry_up;
 
   always_ff @(posedge clk) begin
-    k1_low  <= front_ab * $signed({1'b0, op_c[8:0]});
-    k1_high <= front_ab * $signed(op_c[17:9]);
-    k2_low  <= front_a * $signed({1'b0, op_dm[8:0]});
-    k2_high <= front_a * $signed(op_dm[18:9]);
-    k3_low  <= front_b * $signed({1'b0, op_dp[8:0]});
-    k3_high <= front_b * $signed(op_dp[18:9]);
+    rows[0] <= product_rows(front_ab, 19'($signed(op_c)));
+    rows[1] <= product_rows(18'(front_a), op_dm);
+    rows[2] <= product_rows(18'(front_b), op_dp);
   end
 
-  always_ff @(posedge clk) begin
-    k1 <= {28'($signed(k1_low[27:9])) + k1_high, k1_low[8:0]};
-    k2 <= {28'($signed(k2_low[27:9])) + k2_high, k2_low[8:0]};
-    k3 <= {28'($signed(k3_low[27:9])) + k3_high, k3_low[8:0]};
+  for (genvar p = 0; p < 3; p++) begin : g_resolve
+    always_ff @(posedge clk) begin
+      k_low[p]         <= {1'b0, rows[p][20:0]} + {1'b0, rows[p][57:37]};
+      rows_sum_up[p]   <= rows[p][36:21];
+      rows_carry_up[p] <= rows[p][73:58];
+    end
   end
 
   // ACCUMULATORS
@@ -218,8 +273,8 @@ module top_project (
     logic [22:0] sum;
 
     assign front = mac_first ? 21'd0 : acc_low[0][x];
-    assign other = (x == 0) ? ~k3[20:0] : k2[20:0];
-    assign sum   = add3_low(front, k1[20:0], other, x == 0);
+    assign other = (x == 0) ? ~k_low[2][20:0] : k_low[1][20:0];
+    assign sum   = add3_low(front, k_low[0][20:0], other, x == 0);
 
     assign low_new[x] = sum[20:0];
 
@@ -229,9 +284,9 @@ module top_project (
   end
 
   always_ff @(posedge clk) begin
-    upper_k1    <= k1[36:21];
-    upper_k2    <= k2[36:21];
-    upper_k3    <= k3[36:21];
+    upper_k1    <= rows_sum_up[0] + rows_carry_up[0] + 16'(k_low[0][21]);
+    upper_k2    <= rows_sum_up[1] + rows_carry_up[1] + 16'(k_low[1][21]);
+    upper_k3    <= rows_sum_up[2] + rows_carry_up[2] + 16'(k_low[2][21]);
     high_first  <= mac_first;
     high_last   <= mac_last;
   end

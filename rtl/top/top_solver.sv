@@ -25,7 +25,7 @@ module top_solver (
   output logic                   flag_zero_den
 );
 
-  localparam int LAST_TOKEN = 49;
+  localparam int LAST_TOKEN = 51;
 
   // BIN SEQUENCER
   // One bin every eight cycles. Both response points of a bin share its w, so each bin
@@ -80,7 +80,9 @@ module top_solver (
 
   // OPERAND SELECT
   // The own bin is read from the hold buffer in phase 0 and its partner (map[c], -b)
-  // in phase 1, so one multiplexer serves both.
+  // in phase 1, so one multiplexer serves both. The word is decoded to one-hot a cycle
+  // ahead, and each field and half has its own copy, so that the select enters the
+  // multiplexer straight from a register.
   logic [1:0]  own_carrier;
   logic        own_bin;
   logic [1:0]  partner_carrier;
@@ -88,9 +90,6 @@ module top_solver (
   logic [1:0]  sel_carrier;
   logic        sel_bin;
   logic [2:0]  sel_word;
-  logic [37:0] sel_cross_i;
-  logic [37:0] sel_cross_q;
-  logic [37:0] sel_power;
   logic [2:0]  own_column;
 
   // The hold buffer is read through flat copies, because Icarus cannot select a
@@ -110,44 +109,85 @@ module top_solver (
   assign sel_carrier     = phase[0] ? partner_carrier : own_carrier;
   assign sel_bin         = phase[0] ? partner_bin : own_bin;
   assign sel_word        = {sel_carrier, sel_bin};
-  assign sel_cross_i     = flat_cross_i[38*sel_word +: 38];
-  assign sel_cross_q     = flat_cross_q[38*sel_word +: 38];
-  assign sel_power       = flat_power[38*sel_word +: 38];
   assign own_column      = own_bin ? 3'd4 - pair : pair + 3'd4;
+
+  logic [2:0][1:0][37:0] sel_value;   // [cross I, cross Q, power][half]
+  logic [37:0]           sel_cross_i;
+  logic [37:0]           sel_cross_q;
+  logic [37:0]           sel_power;
+
+  for (genvar f = 0; f < 3; f++) begin : g_select
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [7:0]   word_hot;
+      logic [303:0] source;
+
+      (* keep *) always_ff @(posedge clk) begin
+        word_hot <= 8'd1 << sel_word;
+      end
+
+      assign source = (f == 0) ? flat_cross_i : (f == 1) ? flat_cross_q : flat_power;
+
+      always_comb begin
+        sel_value[f][h] = '0;
+        for (int w = 0; w < 8; w++)
+          sel_value[f][h] |= source[38*w +: 38] & {38{word_hot[w]}};
+      end
+    end
+  end
+
+  assign sel_cross_i = {sel_value[0][1][37:19], sel_value[0][0][18:0]};
+  assign sel_cross_q = {sel_value[1][1][37:19], sel_value[1][0][18:0]};
+  assign sel_power   = {sel_value[2][1][37:19], sel_value[2][0][18:0]};
 
   logic [37:0] own_cross_i;
   logic [37:0] own_cross_q;
   logic [37:0] own_power;
   logic [5:0]  own_point;   // first point of the bin, the second is own_point + 1
+  logic [37:0] partner_power;
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (issue)
+      own_point <= {own_carrier, own_column, 1'b0};
+    if (token[1]) begin
       own_cross_i <= sel_cross_i;
       own_cross_q <= sel_cross_q;
       own_power   <= sel_power;
-      own_point   <= {own_carrier, own_column, 1'b0};
     end
+    if (token[2])
+      partner_power <= sel_power;
   end
 
-  // DENOMINATOR AND PAIR CHECK
+  // PAIR CHECK
+  // The compare is split at a register into eight partial results.
+  logic [7:0]  pair_differs;
+  logic [79:0] pair_own;
+  logic [79:0] pair_partner;
+
+  assign pair_own     = {4'd0, own_cross_i, own_cross_q};
+  assign pair_partner = {4'd0, sel_cross_i, sel_cross_q};
+
+  always_ff @(posedge clk) begin
+    if (token[2])
+      for (int part = 0; part < 8; part++)
+        pair_differs[part] <= pair_own[10*part +: 10] != pair_partner[10*part +: 10];
+  end
+
+  // DENOMINATOR
   logic [20:0] denom_low;     // {carry, bits 19:0}
   logic [17:0] power_upper;
   logic [17:0] partner_upper;
   logic [38:0] denom;
-  logic        pair_bad;
 
   always_ff @(posedge clk) begin
-    if (token[1]) begin
-      denom_low     <= {1'b0, own_power[19:0]} + {1'b0, sel_power[19:0]};
+    if (token[3]) begin
+      denom_low     <= {1'b0, own_power[19:0]} + {1'b0, partner_power[19:0]};
       power_upper   <= own_power[37:20];
-      partner_upper <= sel_power[37:20];
+      partner_upper <= partner_power[37:20];
     end
-    if (token[2])
+    if (token[4])
       denom <= {19'($signed(power_upper)) + 19'($signed(partner_upper)) + 19'(denom_low[20]),
                 denom_low[19:0]};
   end
-
-  assign pair_bad = (sel_cross_i != own_cross_i) || (sel_cross_q != own_cross_q);
 
   // NORMALIZE
   logic [38:0] norm_upper;
@@ -178,7 +218,7 @@ module top_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (token[3]) begin
+    if (token[5]) begin
       norm_upper  <= norm_upper_next;
       shift_upper <= shift_upper_next;
       denom_zero  <= denom == '0;
@@ -203,7 +243,7 @@ module top_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (token[4]) begin
+    if (token[6]) begin
       mant <= norm_lower[38:15];
       expo <= 6'd38 - {shift_upper, shift_lower};
     end
@@ -226,7 +266,7 @@ module top_solver (
 
     iqt_clkgate u_gate (
       .clk     (clk),
-      .en      (token[8*k-3]),
+      .en      (token[8*k-1]),
       .rst     (rst),
       .test_en (scan_en),
       .gclk    (clk_side)
@@ -241,22 +281,19 @@ module top_solver (
 
   // RECIPROCAL
   // Restoring division of 2^47 - 1 by mant, one quotient bit per cycle. Unit k holds a
-  // bin for eight cycles and produces quotient bits 31-8k down to 24-8k.
-  logic [3:0][23:0] rem;
-  logic [3:0][23:0] div;
-  logic [47:0]      quotient;   // unit k at [4k(k-1) +: 8k]
-
-  assign rem[0] = 24'h7FFFFF;
-  assign div[0] = mant;
+  // bin for eight cycles and produces quotient bits 31-8k down to 24-8k. A unit's eighth
+  // step is written straight into the next unit, which loads in that cycle, so every
+  // subtract works on its own registers. Unit 1 loads the dividend and mant without a
+  // step.
+  logic [3:1][23:0] rem_next;
+  logic [3:1][23:0] div_now;
+  logic [3:1][23:0] quotient_next;   // unit k at [8k-1:0]
 
   for (genvar k = 1; k <= 3; k++) begin : g_divider
-    localparam int BASE  = 4 * k * (k - 1);
     localparam int WIDTH = 8 * k;
 
     logic             load;
     logic             active;
-    logic [23:0]      rem_in;
-    logic [23:0]      div_in;
     logic [24:0]      trial;
     logic [25:0]      diff;
     logic             bit_out;
@@ -264,14 +301,25 @@ module top_solver (
     logic [23:0]      rem_stage;
     logic [23:0]      div_stage;
     logic [WIDTH-1:0] quotient_stage;
+    logic [23:0]      rem_load;
+    logic [23:0]      div_load;
+    logic [WIDTH-1:0] quotient_load;
 
-    assign load    = token[8*k-3];
-    assign active  = |token[8*k-3 +: 8];
-    assign rem_in  = load ? rem[k-1] : rem_stage;
-    assign div_in  = load ? div[k-1] : div_stage;
-    assign trial   = {rem_in, 1'b1};
-    assign diff    = {1'b0, trial} - {2'b00, div_in};
+    assign load    = token[8*k-1];
+    assign active  = |token[8*k-1 +: 9];
+    assign trial   = {rem_stage, 1'b1};
+    assign diff    = {1'b0, trial} - {2'b00, div_stage};
     assign bit_out = !diff[25];
+
+    if (k == 1) begin : g_first
+      assign rem_load      = 24'h7FFFFF;
+      assign div_load      = mant;
+      assign quotient_load = '0;
+    end else begin : g_next
+      assign rem_load      = rem_next[k-1];
+      assign div_load      = div_now[k-1];
+      assign quotient_load = {8'd0, quotient_next[k-1][WIDTH-9:0]};
+    end
 
     iqt_clkgate u_gate (
       .clk     (clk),
@@ -282,24 +330,19 @@ module top_solver (
     );
 
     always_ff @(posedge clk_unit) begin
-      rem_stage <= bit_out ? diff[23:0] : trial[23:0];
-      div_stage <= div_in;
-    end
-
-    if (k == 1) begin : g_first
-      always_ff @(posedge clk_unit) begin
-        quotient_stage <= load ? {7'd0, bit_out} : {quotient_stage[WIDTH-2:0], bit_out};
-      end
-    end else begin : g_next
-      always_ff @(posedge clk_unit) begin
-        quotient_stage <= load ? {7'd0, quotient[BASE-WIDTH+8 +: WIDTH-8], bit_out}
-                               : {quotient_stage[WIDTH-2:0], bit_out};
+      if (load) begin
+        rem_stage      <= rem_load;
+        div_stage      <= div_load;
+        quotient_stage <= quotient_load;
+      end else begin
+        rem_stage      <= rem_next[k];
+        quotient_stage <= quotient_next[k][WIDTH-1:0];
       end
     end
 
-    assign rem[k]                  = rem_stage;
-    assign div[k]                  = div_stage;
-    assign quotient[BASE +: WIDTH] = quotient_stage;
+    assign rem_next[k]      = bit_out ? diff[23:0] : trial[23:0];
+    assign div_now[k]       = div_stage;
+    assign quotient_next[k] = 24'({quotient_stage[WIDTH-2:0], bit_out});
   end
 
   // MULTIPLY OPERANDS
@@ -314,18 +357,18 @@ module top_solver (
   logic signed [37:0] mul_x;
 
   always_ff @(posedge clk) begin
-    if (token[29]) begin
+    if (token[31]) begin
       {mul_cross_q, mul_point, mul_zero, mul_expo} <= side[3][50:0];
-      mul_recip <= quotient[24 +: 24];
+      mul_recip <= quotient_next[3];
     end else begin
       mul_recip <= {mul_recip[5:0], mul_recip[23:6]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (token[29])
+    if (token[31])
       mul_x <= side[3][88:51];
-    else if (token[33])
+    else if (token[35])
       mul_x <= mul_cross_q;
   end
 
@@ -357,7 +400,7 @@ module top_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (token[34] || token[38])
+    if (token[36] || token[40])
       low_keep <= half_product;
   end
 
@@ -380,7 +423,7 @@ module top_solver (
   logic               out_zero;
 
   always_ff @(posedge clk) begin
-    if (token[37]) begin
+    if (token[39]) begin
       sh_expo  <= mul_expo;
       w_point  <= mul_point;
       out_zero <= mul_zero;
@@ -410,8 +453,8 @@ module top_solver (
     w_value <= w_next;
   end
 
-  assign w_valid = token[40] || token[44];
-  assign w_is_q  = token[44];
+  assign w_valid = token[42] || token[46];
+  assign w_is_q  = token[46];
 
   // HISTORY WRITE
   // The two points of the bin are written four cycles apart, so the engine keeps the
@@ -422,9 +465,9 @@ module top_solver (
   logic [1:0]  job_slot;
 
   always_ff @(posedge clk) begin
-    if (token[40])
+    if (token[42])
       w_i_keep <= w_value;
-    if (token[44]) begin
+    if (token[46]) begin
       his_word <= {w_i_keep, w_value};
       his_bin  <= w_point[5:1];
     end
@@ -437,8 +480,8 @@ module top_solver (
       job_slot <= job_slot + 2'd1;
   end
 
-  assign his_req  = token[45] || token[49];
-  assign his_addr = {job_slot, his_bin, token[49]};
+  assign his_req  = token[47] || token[51];
+  assign his_addr = {job_slot, his_bin, token[51]};
   assign his_data = his_word;
 
   // EDGE CHECK
@@ -495,9 +538,9 @@ module top_solver (
       flag_edge_err <= 1'b0;
       flag_zero_den <= 1'b0;
     end else begin
-      if (token[1] && pair_bad)
+      if (token[3] && (|pair_differs))
         flag_pair_err <= 1'b1;
-      if (token[4] && denom_zero)
+      if (token[6] && denom_zero)
         flag_zero_den <= 1'b1;
       if (edge_check_mag && !edge_skip_mag && edge_mag > cfg_edge)
         flag_edge_err <= 1'b1;

@@ -94,7 +94,10 @@ module top_statrd (
   logic       reply;
   logic       reply_bin;
   logic       reply_last;
-  logic       high_valid;   // high halves of the accumulators are written
+  logic       mid_valid;    // middle parts of the accumulators are written
+  logic       mid_bin;
+  logic       mid_last;
+  logic       high_valid;   // high parts of the accumulators are written
   logic       high_bin;
   logic       high_last;
 
@@ -165,67 +168,86 @@ module top_statrd (
   assign reply_last  = tag_line[4][0];
 
   // ACCUMULATORS
-  // Each 38-bit sum is split into a low half, added as the reply arrives, and a high half
-  // that takes the low carry one cycle later. The same bin may be hit in consecutive
-  // cycles, which the skew handles because each half only depends on its own last value.
-  logic [1:0][3:0][2:0][18:0] acc_low;    // [bin][carrier][cross I, cross Q, power]
-  logic [1:0][3:0][2:0][18:0] acc_high;
-  logic [3:0][2:0][18:0]      low_next;
-  logic [3:0][2:0][18:0]      high_next;
+  // Each 38-bit sum is split into parts of 13, 13 and 12 bits. The low part is added as
+  // the reply arrives, and each higher part one cycle after the part below it, with its
+  // carry. The same bin may be hit in consecutive cycles, which the skew handles because
+  // each part only depends on its own last value.
+  logic [1:0][3:0][2:0][12:0] acc_low;    // [bin][carrier][cross I, cross Q, power]
+  logic [1:0][3:0][2:0][12:0] acc_mid;
+  logic [1:0][3:0][2:0][11:0] acc_high;
+  logic [3:0][2:0][12:0]      low_next;
+  logic [3:0][2:0][12:0]      mid_next;
+  logic [3:0][2:0][11:0]      high_next;
 
   always_ff @(posedge clk) begin
-    if (rst || start)
+    if (rst || start) begin
+      mid_valid  <= 1'b0;
       high_valid <= 1'b0;
-    else
-      high_valid <= reply;
+    end else begin
+      mid_valid  <= reply;
+      high_valid <= mid_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    high_bin  <= reply_bin;
-    high_last <= reply_last;
+    mid_bin   <= reply_bin;
+    mid_last  <= reply_last;
+    high_bin  <= mid_bin;
+    high_last <= mid_last;
   end
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
     for (genvar f = 0; f < 3; f++) begin : g_field
-      logic        low_bin_sel;
-      logic        low_clear_sel;
-      logic        high_bin_sel;
-      logic        high_clear_sel;
+      logic [1:0]  low_use;    // [bin] add to this bin, 0 on the first slot
+      logic [1:0]  mid_use;
+      logic [1:0]  high_use;
       logic [31:0] term;
-      logic [18:0] low_base;
-      logic [19:0] low_sum;
+      logic [12:0] low_base;
+      logic [13:0] low_sum;
       logic        low_carry;
-      logic [12:0] term_upper;
-      logic [18:0] high_base;
+      logic [12:0] term_mid;
+      logic [12:0] mid_base;
+      logic [13:0] mid_sum;
+      logic        mid_carry;
+      logic [5:0]  term_high_early;
+      logic [5:0]  term_high;
+      logic [11:0] high_base;
 
-      // Every adder has its own select registers, loaded from the tag line one stage
+      // Every adder has its own select registers, decoded from the tag line one stage
       // early. The keep attribute stops synthesis from merging them back into one
-      // register with a fanout of 912.
+      // register with a fanout of several hundred.
       (* keep *) always_ff @(posedge clk) begin
-        low_bin_sel    <= tag_line[3][2];
-        low_clear_sel  <= tag_line[3][1];
-        high_bin_sel   <= low_bin_sel;
-        high_clear_sel <= low_clear_sel;
+        low_use  <= {tag_line[3][2], !tag_line[3][2]} & {2{!tag_line[3][1]}};
+        mid_use  <= low_use;
+        high_use <= mid_use;
       end
 
       assign term     = st_rdata[96*c + 64 - 32*f +: 32];
-      assign low_base = (low_bin_sel ? acc_low[1][c][f] : acc_low[0][c][f]) & {19{!low_clear_sel}};
-      assign low_sum  = {1'b0, low_base} + {1'b0, term[18:0]};
+      assign low_base = (acc_low[1][c][f] & {13{low_use[1]}}) | (acc_low[0][c][f] & {13{low_use[0]}});
+      assign low_sum  = {1'b0, low_base} + {1'b0, term[12:0]};
 
       always_ff @(posedge clk) begin
-        low_carry  <= low_sum[19];
-        term_upper <= term[31:19];
+        low_carry       <= low_sum[13];
+        term_mid        <= term[25:13];
+        term_high_early <= term[31:26];
+        mid_carry       <= mid_sum[13];
+        term_high       <= term_high_early;
       end
 
-      assign high_base = (high_bin_sel ? acc_high[1][c][f] : acc_high[0][c][f]) & {19{!high_clear_sel}};
+      assign mid_base = (acc_mid[1][c][f] & {13{mid_use[1]}}) | (acc_mid[0][c][f] & {13{mid_use[0]}});
+      assign mid_sum  = {1'b0, mid_base} + {1'b0, term_mid} + 14'(low_carry);
 
-      assign low_next[c][f]  = low_sum[18:0];
-      assign high_next[c][f] = high_base + {{6{term_upper[12]}}, term_upper} + 19'(low_carry);
+      assign high_base = (acc_high[1][c][f] & {12{high_use[1]}}) | (acc_high[0][c][f] & {12{high_use[0]}});
+
+      assign low_next[c][f]  = low_sum[12:0];
+      assign mid_next[c][f]  = mid_sum[12:0];
+      assign high_next[c][f] = high_base + {{6{term_high[5]}}, term_high} + 12'(mid_carry);
     end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_bin
     logic clk_low;
+    logic clk_mid;
     logic clk_high;
 
     iqt_clkgate u_gate_low (
@@ -236,6 +258,14 @@ module top_statrd (
       .gclk    (clk_low)
     );
 
+    iqt_clkgate u_gate_mid (
+      .clk     (clk),
+      .en      (mid_valid && (mid_bin == 1'(b))),
+      .rst     (rst),
+      .test_en (scan_en),
+      .gclk    (clk_mid)
+    );
+
     iqt_clkgate u_gate_high (
       .clk     (clk),
       .en      (high_valid && (high_bin == 1'(b))),
@@ -244,11 +274,16 @@ module top_statrd (
       .gclk    (clk_high)
     );
 
-    logic [3:0][2:0][18:0] low_stage;
-    logic [3:0][2:0][18:0] high_stage;
+    logic [3:0][2:0][12:0] low_stage;
+    logic [3:0][2:0][12:0] mid_stage;
+    logic [3:0][2:0][11:0] high_stage;
 
     always_ff @(posedge clk_low) begin
       low_stage <= low_next;
+    end
+
+    always_ff @(posedge clk_mid) begin
+      mid_stage <= mid_next;
     end
 
     always_ff @(posedge clk_high) begin
@@ -256,6 +291,7 @@ module top_statrd (
     end
 
     assign acc_low[b]  = low_stage;
+    assign acc_mid[b]  = mid_stage;
     assign acc_high[b] = high_stage;
   end
 
@@ -272,9 +308,9 @@ module top_statrd (
 
   for (genvar c = 0; c < 4; c++) begin : g_hold
     always_ff @(posedge clk_hold) begin
-      hold_cross_i[c] <= {acc_high[1][c][0], acc_low[1][c][0], acc_high[0][c][0], acc_low[0][c][0]};
-      hold_cross_q[c] <= {acc_high[1][c][1], acc_low[1][c][1], acc_high[0][c][1], acc_low[0][c][1]};
-      hold_power[c]   <= {acc_high[1][c][2], acc_low[1][c][2], acc_high[0][c][2], acc_low[0][c][2]};
+      hold_cross_i[c] <= {acc_high[1][c][0], acc_mid[1][c][0], acc_low[1][c][0], acc_high[0][c][0], acc_mid[0][c][0], acc_low[0][c][0]};
+      hold_cross_q[c] <= {acc_high[1][c][1], acc_mid[1][c][1], acc_low[1][c][1], acc_high[0][c][1], acc_mid[0][c][1], acc_low[0][c][1]};
+      hold_power[c]   <= {acc_high[1][c][2], acc_mid[1][c][2], acc_low[1][c][2], acc_high[0][c][2], acc_mid[0][c][2], acc_low[0][c][2]};
     end
   end
 
