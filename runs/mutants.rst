@@ -38,3 +38,20 @@ Each survivor was read and answered as follows.
   time the delay. It is left as a survivor.
 
 The unit tests are not part of the sign-off draw, so these survivors stay listed.
+
+Later runs
+----------
+
+The bench then gained a skewed-valid case in the gap run, a timed MBIST run (D_MBIST) and
+Pause-IR scans. Top mutants rose to 29 of 30 and 19 of 20, partition mutants to 30 of 30
+and 19 of 20, and coverage reached 97.5% of lines and 94.8% of branches.
+
+* The MBIST timing check answers the March direction, the element end condition, the
+  start address bit, the phase reset value and the done delay constant.
+* The partition's ``carrier_ctrl`` mutant that drops ``own_valid`` from the first and last
+  comparison survives. From the top ports, partners drift apart only through their valid
+  patterns, which sets align_err through the valid comparison in the same cycle or earlier.
+* The RTL assertion that the markers agree at S5 fires on a deliberate skew, so the bench
+  switches assertions off (``$assertoff``) for the skewed stretch and on again at the next
+  aligned start. The other RTL assertions, the exchange depth checks among them, are off
+  in that stretch too. This is a weakness of the bench as it stands.
