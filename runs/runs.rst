@@ -20,12 +20,17 @@ top 3, band fence          global place     n/a       n/a         n/a        n/a
 top 4, blockages           global place     n/a       n/a         n/a        n/a       n/a    n/a
 top 5, input fences        placement        -621.7    -301.98     -6.4       58.0%     n/a    44,938
 top 6, new RTL, band 45%   placement        -425.1    -36.51      -8.3       53.9%     n/a    43,605
+carrier 6, prefix adders   placement        +22.2     0.00        +1.8       n/a       n/a    4,815
+top 7, engine selects      placement        -246.1    -15.81      -8.2       n/a       n/a    n/a
+top 8, engine stages       placement        -11.8     -0.02       -8.4       54.1%     n/a    43,633
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 Cell counts: ``iqt_carrier`` had 33,835 cells after synthesis at ``SUBBANDS = 16`` (carrier
 runs 1 and 2) and has 28,496 placed at 8, against 25,000 planned. The choice of ``N`` is
 recorded in ``synth_subbands``. ``iqt_top`` has 34,114 cells of its own after synthesis and 44,939 placed
-(43,419 and 57,955 on the RTL of top run 5), against 16,000 planned. DRC is not counted before routing.
+(43,419 and 57,955 on the RTL of top run 5), against 16,000 planned. Top run 8 (commit
+1fbd994 and later) has 32,430 cells after synthesis and 40,170 placed instances, 4,375 of
+them taps. DRC is not counted before routing.
 
 Details: the partition in ``carrier_place``, the top in ``top_place``, and the floorplan check
 with its failing inputs in ``floorplan_check``.

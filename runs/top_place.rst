@@ -51,29 +51,43 @@ Trials
 Result
 ------
 
-============================  ==============================================
-Instances                     44,939 of the top's own, 34,114 after synthesis
-Scan                          7,072 flops, chains of 5,059, 5,059, 5,059, 5,044 and 423
-WNS, TNS at SS (clk_core)     -425.1 ps, -36.5 ns
-clk_cfg and tck               met (worst clk_cfg +226.3 ps)
-Hold at FF                    -8.3 ps, ideal clocks
-Global placement overflow     54% of tiles over the estimate, total 2,867
-============================  ==============================================
+Top runs 6 to 8 followed the engine's RTL. Run 6 missed by 425 ps on the solver's
+denominator behind its pair select. Run 7 (per-carrier statistics selects, one solve per
+bin, one MAC on the pre-added basis, prefix adders in synthesis) missed by 246 ps on the
+same denominator, the statistics accumulators behind their selects and the projection's
+products in one stage. Run 8 registers the decoded selects and splits those stages.
 
-The worst paths are in the solver, 31 cells deep with 5 buffers:
+============================  ==============================================
+Instances                     40,170 of the top's own (35,789 cells, 4,375 taps,
+                              2 SRAMs, 4 partitions), 32,430 after synthesis
+Scan                          chains of 5,155, 5,155, 5,155, 5,140 and 425
+WNS, TNS at SS (clk_core)     -11.8 ps, -23.2 ps (3 endpoints)
+clk_cfg and tck               met
+Hold at FF                    -8.4 ps, ideal clocks
+Global placement overflow     54% of tiles over the estimate
+============================  ==============================================
 
 ::
 
-   Startpoint: u_engine.u_solver.pair[1]$_SDFFE_PP1P_
-   Endpoint: u_engine.u_solver.denom_low[19]$_DFFE_PP_
-   u_engine.u_solver.denom_low[19]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  946.83 1371.94 -425.10 (VIOLATED)
+   u_engine.u_statrd.g_carrier[1].g_field[1].mid_carry$_DFF_P_/D  940.68  952.47  -11.80 (VIOLATED)
+   u_engine.u_solver.part[41]$_DFF_P_/D                             941.90  951.28   -9.37 (VIOLATED)
+   u_engine.u_solver.part[42]$_DFF_P_/D                             941.97  943.97   -2.01 (VIOLATED)
 
-This needs RTL work in ``top_solver`` (the denominator sum behind the pair select takes more
-than one stage). On the earlier RTL the worst path ran from ``u_engine.u_statrd.tag_line[14]``
-into ``u_engine.u_statrd.acc_bin0[416]``, 43 cells deep (17 buffers), where one tag bit fans
-out to 912 accumulator bits before a 38-bit add. We did not change the RTL.
+============  ==========  ==========
+Top run       WNS (ps)    TNS (ns)
+============  ==========  ==========
+5             -621.7      -301.98
+6             -425.1      -36.51
+7             -246.1      -15.81
+8             -11.8       -0.02
+============  ==========  ==========
 
-Pictures: ``build/iqt_top/3_place.png`` and ``build/iqt_top/3_place_groups.png``.
+The remaining misses are the solver's 38x6 product, whose six select bits fan out through
+a buffer chain, and one carry of the statistics accumulators. They are within the 50 ps
+allowed at placement and are left for repair after the clock tree.
+
+Pictures: ``build/iqt_top/3_place.png``, ``build/iqt_top/3_place_groups.png`` and the small
+``doc/pictures/iqt_top_place.png``.
 
 Constraints
 -----------
@@ -96,8 +110,8 @@ on the placed top in all three modes.
 Open items
 ----------
 
-* The top has 2.8 times the planned 16,000 instances, and the band is 62.64 um tall rather
-  than 52 um.
+* The top has 2.5 times the planned 16,000 instances (40,170 placed), and the band is
+  62.64 um tall rather than 52 um.
 * Without a fence or blockage the statistics read and the crossbar spill into the
   horizontal channel, the west margin and the vertical channel. This breaks the rule
   that the channels hold only repeaters, clock buffers and input registers.
