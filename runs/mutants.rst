@@ -51,7 +51,11 @@ and 19 of 20, and coverage reached 97.5% of lines and 94.8% of branches.
 * The partition's ``carrier_ctrl`` mutant that drops ``own_valid`` from the first and last
   comparison survives. From the top ports, partners drift apart only through their valid
   patterns, which sets align_err through the valid comparison in the same cycle or earlier.
-* The RTL assertion that the markers agree at S5 fires on a deliberate skew, so the bench
-  switches assertions off (``$assertoff``) for the skewed stretch and on again at the next
-  aligned start. The other RTL assertions, the exchange depth checks among them, are off
-  in that stretch too. This is a weakness of the bench as it stands.
+* The RTL had an assertion that the markers agree at S5, which restated the integration
+  rule and fired on the deliberate skew, so the bench switched all assertions off for the
+  skewed stretch. The assertion was removed, because align_err is the design's own check of
+  that rule and the bench reads it (zero after the virus run, set under skew). The bench
+  no longer switches assertions off, and all ten runs pass with every RTL assertion on.
+* Survivor 97 of the run after the last engine change, ``top_solver`` token[1] stuck at 1
+  as the load enable of ``own_cross_q``: the operand register is read only in the cycle
+  after its token, so this too is a load enable whose extra loads nothing uses.

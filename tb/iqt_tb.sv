@@ -1048,10 +1048,6 @@ module iqt_tb;
     write_expect(REG_MAP, map, OKAY, "MAP");
     write_expect(REG_IRQ_MASK, ALIGN_ERR, OKAY, "IRQ_MASK align_err");
     valid_late = late;
-    if (expected != 0)
-      $assertoff;
-    else
-      $asserton;
     start_enable();
     start_random_stream(samples, 32'h5EED_0000 | 32'(map));
     wait_stream_end();

@@ -73,7 +73,4 @@ module carrier_ctrl #(
       align_err <= 1'b1;
   end
 
-  // In a lockstep system the received word always carries the same markers as the own word.
-  marker_agreement: assert property (@(posedge clk) disable iff (rst) !mismatch);
-
 endmodule
