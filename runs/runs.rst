@@ -23,6 +23,7 @@ top 6, new RTL, band 45%   placement        -425.1    -36.51      -8.3       53.
 carrier 6, prefix adders   placement        +22.2     0.00        +1.8       n/a       n/a    4,815
 top 7, engine selects      placement        -246.1    -15.81      -8.2       n/a       n/a    n/a
 top 8, engine stages       placement        -11.8     -0.02       -8.4       54.1%     n/a    43,633
+carrier 7, tree, 2,100 hold clock tree       -90.3     -0.84       +4.2       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 Cell counts: ``iqt_carrier`` had 33,835 cells after synthesis at ``SUBBANDS = 16`` (carrier
@@ -31,6 +32,11 @@ recorded in ``synth_subbands``. ``iqt_top`` has 34,114 cells of its own after sy
 (43,419 and 57,955 on the RTL of top run 5), against 16,000 planned. Top run 8 (commit
 1fbd994 and later) has 32,430 cells after synthesis and 40,170 placed instances, 4,375 of
 them taps. DRC is not counted before routing.
+
+Carrier run 7 built the tree on the current RTL (``make cts-carrier``). Hold repair added
+2,100 buffers (30,842 instances), and the clock-buffer density check fails on it: its
+worst 10 um square holds 48 clock buffers and inverters against a limit of 13.2, over the
+accumulators' clock gates. The tree's structure is the next work.
 
 Details: the partition in ``carrier_place``, the top in ``top_place``, and the floorplan check
 with its failing inputs in ``floorplan_check``.
