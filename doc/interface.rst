@@ -128,7 +128,8 @@ Timing of a start
 
 The first sample of a run is the first one with the carrier valids at 1 at the pins, at
 least 8 clk_core cycles after the clk_cfg cycle in which BVALID of the enable write is
-asserted. Which of the samples in those 8 cycles belong to the run is not specified, so a
+asserted. (The RTL starts the partitions 3 clk_core cycles after that edge; the 8 cycles
+leave room for a later change.) Which of the samples in those 8 cycles belong to the run is not specified, so a
 test that needs a defined first sample holds the valids low during that time.
 
 Window close

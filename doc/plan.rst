@@ -388,9 +388,11 @@ Job timing and busy
 The engine starts a job as soon as the last one has ended and a window has closed since
 that job started (or since start). The statistics read runs ahead of the solver by one
 pair through a double buffer, and the projection takes four cycles per point, so a job
-lasts about ``30 + 64 x 4 + 40 = 326`` cycles. A window that closes just after a job
-starts is first included in the next job, so the worst case from a window's close to the
-first offer of an update that started after it is about ``2 x 326 + 16 = 668`` cycles,
+lasts about ``30 + 64 x 4 + 40 = 326`` cycles plus the pipeline stages that timing
+closure added (the engine's unit test measures 319 cycles at H = 1 and 392 to 400 at
+H = 30). A window that closes just after a job starts is first included in the next job,
+so the worst case from a window's close to the first offer of an update that started
+after it is about ``2 x 400 + 16 = 816`` cycles,
 against the limit of 1,500. The bench reports this worst case over the virus run as
 ``FIGURE update_latency_cycles``.
 
