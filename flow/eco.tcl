@@ -107,10 +107,14 @@ if {[llength $added] + $resized_cells > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  if {[info exists global_route_top_layer]} {
+    set_routing_layers -signal $min_signal_layer-$global_route_top_layer -clock $min_clock_layer-$global_route_top_layer
+  }
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_3_eco_congestion.rpt
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   filler_placement $fill_cells
   check_placement -verbose
   global_connect

@@ -136,6 +136,14 @@ for c, x0, x1, row in ((0, margin, west_column, north_row), (1, margin, west_col
     box = (x0, row + 0.30 * part_height - 2, x1, row + 0.70 * part_height + 2)
     fence(f"car{c}_inputs", box, [inst for inst in logic if input_register(inst, c)])
 
+# The east link's registers are fenced at the east end of the band beside its pins. Left
+# free, the placer pulled cor_valid and ready_seen 160 um west towards the engine, and
+# the cor_ready path then missed setup by the length of its wire (top run 27).
+link_width = session.number("link_fence_um")
+link_box = (margin + core_width - link_width, band_south, margin + core_width, margin + core_height)
+fence("link_registers", link_box,
+      [inst for inst in logic if inst.getName().startswith("u_corlink.") and inst.getMaster().isSequential()])
+
 # TAPS
 halo = session.setting("macro_halo_um")
 session.tcl(f"tapcell -distance {session.setting('tap_distance_um')} -tapcell_master TAPCELL_ASAP7_75t_R "

@@ -4,6 +4,7 @@ set west_margin_um 10.0
 set band_margin_um 10.0
 set band_utilization 0.45
 set sram_gap_um 4.0
+set link_fence_um 12.0
 set macro_halo_um 2.0
 set tap_distance_um 25
 set pin_layer_horizontal M4
@@ -28,7 +29,13 @@ set partition_repeater BUFx4_ASAP7_75t_R
 
 # ROUTING
 set min_clock_layer M4
-set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# With M7 as its top layer, the global router copies the partitions' M6 obstruction onto
+# M7 and leaves no M7 over them. Its stack therefore ends at M8, which gets no capacity.
+# M7 is not derated, because the router already halves M7 over the partitions' M6.
+set global_route_top_layer M8
+set partition_master iqt_carrier
+set partition_edge_blockage_um 0.1
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0 M8 1.0}
 set route_setup_margin_ps 10
 set hold_margin_ps 10
 set route_hold_parasitics placement
