@@ -136,13 +136,43 @@ for c, x0, x1, row in ((0, margin, west_column, north_row), (1, margin, west_col
     box = (x0, row + 0.30 * part_height - 2, x1, row + 0.70 * part_height + 2)
     fence(f"car{c}_inputs", box, [inst for inst in logic if input_register(inst, c)])
 
-# The east link's registers are fenced at the east end of the band beside its pins. Left
-# free, the placer pulled cor_valid and ready_seen 160 um west towards the engine, and
-# the cor_ready path then missed setup by the length of its wire (top run 27).
+# The east link's registers are fenced at the east end of the band beside its pins, with
+# the gates that only they load. Left free, the placer pulled cor_valid and ready_seen
+# 160 um west towards the engine, and the cor_ready path missed setup by the length of
+# its wire (top run 27). The fence alone moved the registers but left their next-state
+# gates in the west (top run 29).
+def private_cone(members, depth):
+    chosen = {inst.getId() for inst in members}
+    cone = list(members)
+    frontier = list(members)
+    for _ in range(depth):
+        found = []
+        for inst in frontier:
+            for term in inst.getITerms():
+                net = term.getNet()
+                if not term.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
+                    continue
+                for source in net.getITerms():
+                    cell = source.getInst()
+                    master = cell.getMaster()
+                    if (not source.isOutputSignal() or cell.getId() in chosen or master.isBlock()
+                            or master.isSequential()):
+                        continue
+                    loads = [load.getInst().getId() for output in cell.getITerms()
+                             if output.isOutputSignal() and output.getNet() is not None
+                             for load in output.getNet().getITerms() if load.isInputSignal()]
+                    if all(load in chosen for load in loads):
+                        chosen.add(cell.getId())
+                        cone.append(cell)
+                        found.append(cell)
+        frontier = found
+    return cone
+
+
 link_width = session.number("link_fence_um")
 link_box = (margin + core_width - link_width, band_south, margin + core_width, margin + core_height)
-fence("link_registers", link_box,
-      [inst for inst in logic if inst.getName().startswith("u_corlink.") and inst.getMaster().isSequential()])
+link_registers = [inst for inst in logic if inst.getName().startswith("u_corlink.") and inst.getMaster().isSequential()]
+fence("link_registers", link_box, private_cone(link_registers, 4))
 
 # TAPS
 halo = session.setting("macro_halo_um")
