@@ -272,3 +272,115 @@ revised plan.
      - Cluster size and diameter limits on the top's tree; density checked on the first
        tree.
      - Clock-buffer density script on the top fails, 19 against 9.85 (top run 11, open)
+
+Review of the closure changes
+-----------------------------
+
+During closure the plan changed its power grid, clock structure, floorplan and scan. A
+reviewer who had no part in these changes worked cases through the changed sections from
+the requirements, the plan and the kit's LEF (macro pins, track pitches and wire rules),
+and recomputed their budgets. The last column names the check or run that covers each
+case, with its figures where a run has read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan holds a 10 um square to 2 x 2 lattice leaves, and gives each SRAM clock
+       pin a leaf of its own. Both clock pins lie on the facing pin edges, 41.66 um
+       (256x64) and 41.42 um (256x32) above the south edge, so an SRAM leaf can share a
+       square with four lattice leaves. Five buffers pass only while twice the mean is
+       at least 5, that is with at least 192 clock buffers and inverters over the
+       7,656 um2 of core less the SRAMs. If the channel between the pin edges is under
+       10 um, both SRAM leaves fit in one square, and six buffers need 230.
+     - medium
+     - None yet. The bound must count the SRAM leaves, either by placing each in the
+       lattice cell of its pin or by stating the least buffer count that the rule then
+       needs.
+     - Clock-density script (``scripts/clock_density.py``) on the partition's final
+       placement: 5 in the worst square against 5.20 with 199 buffers (carrier run 13),
+       so a tree with eight fewer buffers fails
+   * - C2
+     - The carrier input registers (100 of the top's 236 port registers) are both
+       west-edge port registers and registers that talk to a partition. The plan
+       puts the first on leaves of their own within 50 ps of the mean, and the second
+       at the partition's insertion delay. It does not say that the rest of the top,
+       the link's port registers included, is balanced to the same point. Where it is
+       not, the carrier input registers and the link's differ by the partition's
+       insertion less the band's own subtree. In top run 11 ``in_q[1][11]`` arrived at
+       622.6 ps against a mean of 743.6 ps, and 50 of the 236 were over the 50 ps limit.
+     - medium
+     - None yet. The plan must give one latency for every top register and every
+       partition port register, with each partition clock pin early by the middle of
+       its range.
+     - Top sign-off timing (port skew at SS), on the first top run with the new tree
+   * - C3
+     - A boundary path such as the south row's ``xo_`` to S2 (a partition register, a
+       crossing of about 95 um with one repeater) cannot be checked against the plan,
+       which gives no split of the cycle between the levels. The partition's sign-off
+       configuration cites the plan's Floorplan and Latency budgets sections for its
+       port budgets (600 ps outside on ``xo_`` and ``xi_``, 400 ps on the samples,
+       350 ps on the configuration, 300 ps on ``rst_n`` and ``start``), and neither
+       section gives them.
+     - low
+     - None yet. The Latency budgets section must give each partition port group's
+       share, counted from the mean arrival at the port registers.
+     - Partition sign-off timing with its port budgets; the flat-timing script
+       (``make flat-timing``), which times the boundary paths whole
+   * - C4
+     - The plan gives 10 um channels, but rows step by multiples of 2.16 um and the
+       partition die is 84.240 um high (39 steps), so the horizontal channel is 8.64 or
+       10.80 um, never 10. The vertical channel is 118.272 - 108.270 = 10.002 um.
+     - low
+     - None needed in the design, since both are within 12 um. The plan should give
+       the horizontal channel as 10.80 um, which the floorplan script's rounding up
+       gives.
+     - Floorplan check in CI (channel widths at most 12 um)
+   * - C5
+     - The grid table gives the top's M7 straps as 0.544 um at 5.376 um "(28 tracks)".
+       The kit's M7 track pitch is 0.064 um, so 5.376 um is 84 tracks. 28 is the count
+       of 0.192 um steps of the macro grid.
+     - low
+     - None yet. The table should read 84 tracks.
+     - ``scripts/power_sources.py``, which fails when the copies see different M7
+       landings
+
+We found these cases sound:
+
+* The frozen outline. 4,702.6 um2 at 54% asks for 8,708.5 um2, and 304 rows (82.080 um)
+  by 1,965 sites (106.110 um) give 53.99% at 1.293:1, within the floorplan check's
+  1.3 +/- 0.02.
+* The lattice leaves alone. Three leaves in a row span at least 2 x 5.6 um less twice
+  four sites, or 10.77 um, so a square holds at most 2 x 2 of them.
+* The column step. 22 x 5.376 um = 118.272 um is 616 steps of 0.192 um, so every copy
+  meets the M7 straps alike.
+* M8 and M9. 2.0 um is the kit's widest M8 and M9 wire, the 1.125 um gap clears the
+  1.0 um spacing of wide metal, and 50 um is exactly eight pitches of 6.25 um.
+* The IR share. Sign-off at 1.0 times the activity holds the top to 2.0 / 1.2 = 1.66%
+  and the partition to 1.0 / 1.2 = 0.83%. That is conservative, because leakage and
+  the 3 mW SRAM figure do not grow with activity. Halving the M8 and M9 pitch halves
+  the 16 mV that top run 11 read there, which leaves about 11 mV, or 1.4% of 0.77 V
+  against the 2.0% share (an estimate until the IR report reads the new grid).
+* The partition fed only at the landings. Along a 0.288 um M6 strap (about 1.3 ohm per
+  um in the kit's RC) with a landing every 5.376 um, the added drop is about 0.15 mV
+  per 100 mA of partition current, against 7.7 mV for the 1.0% share.
+* The east link. 350 - 30 - 1.05 x (95 + 55) leaves 162 ps. The plan's "more than
+  150 ps" needs the launch clock and the mean-arrival reference to share their path.
+  Without that credit, 5% on each side of a 300 to 450 ps tree takes another 30 to
+  45 ps, which still leaves 118 to 133 ps.
+* The south row's crossings. The 213 north-edge pins of a partition meet about 1,200
+  M7 tracks over the partition that the straps leave free (a strap pair takes about 22
+  of every 84 tracks), provided that the pins spread over at least 19 um of the edge.
+
+We did not work out how far the top's IR run, which spreads a partition's current over
+its landings, understates the drop above the multiplier rows. The +128.5 ps of shift
+hold behind leaving out the lockup latches was read before the tree was balanced on the
+partitions' port registers, so it must be read again on the flat netlists of the next
+top run. The plan does not describe the channel blockage during global placement or the
+top's global-route layers, and they were not reviewed.
