@@ -276,11 +276,12 @@ revised plan.
 Review of the closure changes
 -----------------------------
 
-During closure the plan changed its power grid, clock structure, floorplan and scan. A
-reviewer who had no part in these changes worked cases through the changed sections from
-the requirements, the plan and the kit's LEF (macro pins, track pitches and wire rules),
-and recomputed their budgets. The last column names the check or run that covers each
-case, with its figures where a run has read them.
+During closure the plan changed its power grid, clock structure, floorplan and scan. The
+changed sections were reviewed by a reviewer who had no part in the changes, from the
+requirements, the plan and the kit's LEF (macro pins, track pitches and wire rules).
+Their budgets were recomputed, and figures from the run records were taken only where a
+case needed a measured value. The last column names the check or run that covers each
+case.
 
 .. list-table::
    :header-rows: 1
@@ -304,8 +305,9 @@ case, with its figures where a run has read them.
        lattice cell of its pin or by stating the least buffer count that the rule then
        needs.
      - Clock-density script (``scripts/clock_density.py``) on the partition's final
-       placement: 5 in the worst square against 5.20 with 199 buffers (carrier run 13),
-       so a tree with eight fewer buffers fails
+       placement: 5 in the worst square against 5.20 with 199 buffers (carrier run 13).
+       The trial with 12 sinks a buffer stopped because the leaves alone put 5 in a
+       square against 4.91, which the lattice alone cannot do
    * - C2
      - The carrier input registers (100 of the top's 236 port registers) are both
        west-edge port registers and registers that talk to a partition. The plan
@@ -321,6 +323,21 @@ case, with its figures where a run has read them.
        its range.
      - Top sign-off timing (port skew at SS), on the first top run with the new tree
    * - C3
+     - The plan takes the port registers as those fed by an input or driving an output.
+       ``start`` is used from its pin and clears the counters, the 768 accumulator bits
+       and the valid bits in the same cycle, and ``rst_n`` reaches the synchronous reset
+       of the registers, so by that definition most of the partition's registers are
+       port registers. The range that the Liberty carries is then nearly the whole
+       tree's, whose spread over all 3,393 clock pins was 61 to 120 ps in the tree
+       trials on carrier run 7's placement. Its middle can sit up to half that from the
+       exchange and statistics registers that meet the top, while sign-off holds only
+       374 port registers to 50 ps of their mean (carrier run 13).
+     - medium
+     - None yet. The plan must name the registers whose range the Liberty carries, and
+       leave out those that only ``start``, ``rst_n`` or the static configuration reach.
+     - Top sign-off hold at FF on the exchange inputs (``u_carrier0/xo_i[4]`` to S2 at
+       -40.4 ps in top run 11); the flat-timing script (``make flat-timing``)
+   * - C4
      - A boundary path such as the south row's ``xo_`` to S2 (a partition register, a
        crossing of about 95 um with one repeater) cannot be checked against the plan,
        which gives no split of the cycle between the levels. The partition's sign-off
@@ -333,7 +350,7 @@ case, with its figures where a run has read them.
        share, counted from the mean arrival at the port registers.
      - Partition sign-off timing with its port budgets; the flat-timing script
        (``make flat-timing``), which times the boundary paths whole
-   * - C4
+   * - C5
      - The plan gives 10 um channels, but rows step by multiples of 2.16 um and the
        partition die is 84.240 um high (39 steps), so the horizontal channel is 8.64 or
        10.80 um, never 10. The vertical channel is 118.272 - 108.270 = 10.002 um.
@@ -342,7 +359,7 @@ case, with its figures where a run has read them.
        the horizontal channel as 10.80 um, which the floorplan script's rounding up
        gives.
      - Floorplan check in CI (channel widths at most 12 um)
-   * - C5
+   * - C6
      - The grid table gives the top's M7 straps as 0.544 um at 5.376 um "(28 tracks)".
        The kit's M7 track pitch is 0.064 um, so 5.376 um is 84 tracks. 28 is the count
        of 0.192 um steps of the macro grid.
