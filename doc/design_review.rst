@@ -355,16 +355,15 @@ case.
        partition die is 84.240 um high (39 steps), so the horizontal channel is 8.64 or
        10.80 um, never 10. The vertical channel is 118.272 - 108.270 = 10.002 um.
      - low
-     - None needed in the design, since both are within 12 um. The plan should give
-       the horizontal channel as 10.80 um, which the floorplan script's rounding up
-       gives.
+     - None needed in the design, since both are within 12 um. The plan now gives the
+       horizontal channel as 10.80 um and the vertical one as 10.002 um.
      - Floorplan check in CI (channel widths at most 12 um)
    * - C6
      - The grid table gives the top's M7 straps as 0.544 um at 5.376 um "(28 tracks)".
        The kit's M7 track pitch is 0.064 um, so 5.376 um is 84 tracks. 28 is the count
        of 0.192 um steps of the macro grid.
      - low
-     - None yet. The table should read 84 tracks.
+     - The plan's grid table now reads 84 tracks.
      - ``scripts/power_sources.py``, which fails when the copies see different M7
        landings
 

@@ -672,8 +672,9 @@ Top
   also a whole number of M7 strap pitches (22 x 5.376 um), so every copy meets the M7
   straps alike.
 * The partitions form a 2 x 2 array: ``u_carrier0`` north-west, ``u_carrier1`` south-west,
-  ``u_carrier2`` north-east and ``u_carrier3`` south-east, with 10 um channels (the limit
-  is 12 um).
+  ``u_carrier2`` north-east and ``u_carrier3`` south-east, with channels of at least
+  10 um (the limit is 12 um). Rows step by 2.16 um, so the horizontal channel comes out at
+  10.80 um and the vertical one at 10.002 um.
 * A 10 um margin on the west edge holds the input registers of car0 and car1. Those of
   car2 and car3 sit in the vertical channel beside their partitions.
 * The top's own logic is a band along the north edge. From west to east it holds the AXI
@@ -737,7 +738,7 @@ M1, M2     rails on every row                             rails on every row
 M5         0.12 um at 5.4 um, doubled over the            0.12 um at 5.4 um
            multipliers and the SRAM columns
 M6         0.288 um at 2.7 um (the block's supply pins)   0.288 um at 5.4 um
-M7         none                                           0.544 um at 5.376 um (28 tracks)
+M7         none                                           0.544 um at 5.376 um (84 tracks)
 M8, M9     none                                           2.0 um at 6.25 um
 bumps      none                                           16 um pads at 50 um, VDD and VSS in a
                                                           checkerboard, 25 in all
