@@ -1,5 +1,6 @@
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -112,9 +113,10 @@ if missing:
 
 # REGIONS
 # The carrier input registers are fenced beside the in_* pins of their partitions, in the
-# west margin for car0 and car1 and in the vertical channel for car2 and car3. The band
-# itself is not fenced: a fence around it left cells that the legalizer could not place,
-# and soft or hard blockages over the channels made the global placer diverge.
+# west margin for car0 and car1 and in the vertical channel for car2 and car3, and the east
+# link's registers at the east end of the band beside its pins. The band itself is not
+# fenced: a fence around it left cells that the legalizer could not place, and soft or hard
+# blockages over the channels made the global placer diverge.
 def input_register(inst, c):
     return inst.getName().startswith((f"in_i\\[{c}\\]", f"in_q\\[{c}\\]", f"in_valid\\[{c}\\]"))
 
@@ -129,39 +131,37 @@ def fence(name, box, members):
     print(f"floorplan: region {name} holds {len(members)} instances")
 
 
-logic = [inst for inst in insts if not inst.getMaster().isBlock()]
-for c, x0, x1, row in ((0, margin, west_column, north_row), (1, margin, west_column, south_row),
-                       (2, east_column - channel, east_column, north_row),
-                       (3, east_column - channel, east_column, south_row)):
-    box = (x0, row + 0.30 * part_height - 2, x1, row + 0.70 * part_height + 2)
-    fence(f"car{c}_inputs", box, [inst for inst in logic if input_register(inst, c)])
+def signal_terms(inst, output):
+    for term in inst.getITerms():
+        net = term.getNet()
+        wanted = term.isOutputSignal() if output else term.isInputSignal()
+        if wanted and net is not None and net.getSigType() == "SIGNAL":
+            yield net
 
-# The east link's registers are fenced at the east end of the band beside its pins, with
-# the gates that only they load. Left free, the placer pulled cor_valid and ready_seen
-# 160 um west towards the engine, and the cor_ready path missed setup by the length of
-# its wire (top run 27). The fence alone moved the registers but left their next-state
-# gates in the west (top run 29).
-def private_cone(members, depth):
+
+def private_cone(members, depth, loads=False, masters=None):
+    """Gates that only the members load (or, with loads, that only the members drive)."""
     chosen = {inst.getId() for inst in members}
     cone = list(members)
     frontier = list(members)
     for _ in range(depth):
         found = []
         for inst in frontier:
-            for term in inst.getITerms():
-                net = term.getNet()
-                if not term.isInputSignal() or net is None or net.getSigType() != "SIGNAL":
-                    continue
-                for source in net.getITerms():
-                    cell = source.getInst()
+            for net in signal_terms(inst, output=loads):
+                for term in net.getITerms():
+                    cell = term.getInst()
                     master = cell.getMaster()
-                    if (not source.isOutputSignal() or cell.getId() in chosen or master.isBlock()
-                            or master.isSequential()):
+                    step = term.isInputSignal() if loads else term.isOutputSignal()
+                    if (not step or cell.getId() in chosen or master.isBlock() or master.isSequential()
+                            or (masters and not masters.match(master.getName()))):
                         continue
-                    loads = [load.getInst().getId() for output in cell.getITerms()
-                             if output.isOutputSignal() and output.getNet() is not None
-                             for load in output.getNet().getITerms() if load.isInputSignal()]
-                    if all(load in chosen for load in loads):
+                    if loads:
+                        others = [source.getInst().getId() for other in signal_terms(cell, output=False)
+                                  for source in other.getITerms() if source.isOutputSignal()]
+                    else:
+                        others = [load.getInst().getId() for other in signal_terms(cell, output=True)
+                                  for load in other.getITerms() if load.isInputSignal()]
+                    if all(other in chosen for other in others):
                         chosen.add(cell.getId())
                         cone.append(cell)
                         found.append(cell)
@@ -169,10 +169,31 @@ def private_cone(members, depth):
     return cone
 
 
+def both_cones(registers, depth, load_masters):
+    members = {inst.getId(): inst for inst in private_cone(registers, depth)}
+    for inst in private_cone(registers, 2, loads=True, masters=load_masters):
+        members.setdefault(inst.getId(), inst)
+    return list(members.values())
+
+
+# Each fence also holds the gates private to its registers. Global placement runs with the
+# fences lifted and the channels blocked, so it put such gates in the band, and the fence
+# then moved only the registers. In top run 27 the inverter after in_q[3][4] stood at the
+# north-west corner, 250 um from both its register and its partition pin, and the link's
+# next-state gates stood 160 um west of cor_ready's pin.
+buffers = re.compile(r"(BUF|INV|HB\d)")
+logic = [inst for inst in insts if not inst.getMaster().isBlock()]
+for c, x0, x1, row in ((0, margin, west_column, north_row), (1, margin, west_column, south_row),
+                       (2, east_column - channel, east_column, north_row),
+                       (3, east_column - channel, east_column, south_row)):
+    box = (x0, row + 0.30 * part_height - 2, x1, row + 0.70 * part_height + 2)
+    registers = [inst for inst in logic if input_register(inst, c)]
+    fence(f"car{c}_inputs", box, both_cones(registers, 2, buffers))
+
 link_width = session.number("link_fence_um")
 link_box = (margin + core_width - link_width, band_south, margin + core_width, margin + core_height)
 link_registers = [inst for inst in logic if inst.getName().startswith("u_corlink.") and inst.getMaster().isSequential()]
-fence("link_registers", link_box, private_cone(link_registers, 4))
+fence("link_registers", link_box, both_cones(link_registers, 4, None))
 
 # TAPS
 halo = session.setting("macro_halo_um")
