@@ -333,8 +333,11 @@ case.
        exchange and statistics registers that meet the top, while sign-off holds only
        374 port registers to 50 ps of their mean (carrier run 13).
      - medium
-     - None yet. The plan must name the registers whose range the Liberty carries, and
-       leave out those that only ``start``, ``rst_n`` or the static configuration reach.
+     - None needed. The case does not arise on the built views: the view script's log
+       of carrier run 13 takes its range over 374 port registers (133.5 to 198.9 ps at
+       SS), the same count that sign-off holds, and the flat path that missed setup in
+       top run 27 ends at ``sample_q[4]``, 160 ps behind the partition's clock pin,
+       inside that range. Its miss came from a placed inverter (runs/flat_timing.rst).
      - Top sign-off hold at FF on the exchange inputs (``u_carrier0/xo_i[4]`` to S2 at
        -40.4 ps in top run 11); the flat-timing script (``make flat-timing``)
    * - C4
