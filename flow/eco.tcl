@@ -4,6 +4,7 @@ set report_dir $level_dir/reports
 
 read_db $level_dir/5_2_route.odb
 source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/partition_edges.tcl
 set flow_test_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -118,7 +119,9 @@ if {[llength $added] + $resized_cells > 0} {
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
+  set edge_blockages [block_partition_edges]
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  unblock_partition_edges $edge_blockages
   write_db $level_dir/5_3_eco.odb
 } else {
   # Nothing changed, and extraction dropped the router's patches from this session.

@@ -179,13 +179,13 @@ $(1)/5_1_grt.odb: $(1)/5_1_grt.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/global_route.tcl > $(1)/logs/5_1_grt.log 2>&1
 
 $(1)/5_2_route.hash: $(1)/5_1_grt.odb flow-force
-	@$$(STAMP) $$@ $$< $$(FLOW)/detail_route.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $$(FLOW)/detail_route.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_2_route.odb: $(1)/5_2_route.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/detail_route.tcl > $(1)/logs/5_2_route.log 2>&1
 
 $(1)/5_3_eco.hash: $(1)/5_2_route.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/eco.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/eco.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_3_eco.odb: $(1)/5_3_eco.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/eco.tcl > $(1)/logs/5_3_eco.log 2>&1

@@ -11,25 +11,6 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# PARTITION SIDE EDGES
-# A via from M7 down to M6 on the first M7 track inside a partition's west or east edge
-# lands in the abstract's M6 obstruction, and the detailed router left such shorts at
-# x = 129.41 um. The M7 tracks along each side edge are blocked.
-if {[info exists partition_edge_blockage_um]} {
-  set block [ord::get_db_block]
-  set units [$block getDbUnitsPerMicron]
-  set half [expr {round($partition_edge_blockage_um * $units)}]
-  set m7 [[ord::get_db_tech] findLayer M7]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $partition_master} {
-      set box [$inst getBBox]
-      foreach edge [list [$box xMin] [$box xMax]] {
-        odb::dbObstruction_create $block $m7 [expr {$edge - $half}] [$box yMin] [expr {$edge + $half}] [$box yMax]
-      }
-    }
-  }
-}
-
 # GLOBAL ROUTE
 set route_top_layer $max_signal_layer
 if {[info exists global_route_top_layer]} {
