@@ -121,9 +121,9 @@ def input_register(inst, c):
     return inst.getName().startswith((f"in_i\\[{c}\\]", f"in_q\\[{c}\\]", f"in_valid\\[{c}\\]"))
 
 
-def fence(name, box, members):
+def fence(name, box, members, kind="INCLUSIVE"):
     region = odb.dbRegion_create(block, name)
-    region.setRegionType("INCLUSIVE")
+    region.setRegionType(kind)
     odb.dbBox_create(region, *[um(v) for v in box])
     group = odb.dbGroup_create(region, name)
     for inst in members:
@@ -190,10 +190,13 @@ for c, x0, x1, row in ((0, margin, west_column, north_row), (1, margin, west_col
     registers = [inst for inst in logic if input_register(inst, c)]
     fence(f"car{c}_inputs", box, both_cones(registers, 2, buffers))
 
+# The link's region only sets where its cells start after global placement. As a fence
+# it kept out the 1,100 cells that global placement had put there, and the column west of
+# it filled to 70%, whose detours left the cor_taps outputs 2 ns late (top run 31).
 link_width = session.number("link_fence_um")
 link_box = (margin + core_width - link_width, band_south, margin + core_width, margin + core_height)
 link_registers = [inst for inst in logic if inst.getName().startswith("u_corlink.") and inst.getMaster().isSequential()]
-fence("link_registers", link_box, both_cones(link_registers, 4, None))
+fence("link_registers", link_box, both_cones(link_registers, 4, None), kind="SUGGESTED")
 
 # TAPS
 halo = session.setting("macro_halo_um")

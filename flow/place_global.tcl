@@ -81,12 +81,15 @@ foreach blockage $channel_blockages {
 }
 foreach fence $fences {
   lassign $fence name type boxes members
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
+  # A suggested region only moves its members into place and is not kept.
+  if {$type ne "SUGGESTED"} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+      odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
   }
-  set group [odb::dbGroup_create $region $name]
   # Members go to the nearest point of their fence now, so that scan stitching and the
   # repair that follows see them where legalization will leave them. Moved right onto the
   # fence's edge, they stopped the legalizer (DPL-0017), so they keep 1 um inside it.
@@ -97,7 +100,9 @@ foreach fence $fences {
   set x1 [expr {$x1 - $inset}]
   set y1 [expr {$y1 - $inset}]
   foreach inst $members {
-    $group addInst $inst
+    if {$type ne "SUGGESTED"} {
+      $group addInst $inst
+    }
     set box [$inst getBBox]
     set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
     set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
