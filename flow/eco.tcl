@@ -114,12 +114,12 @@ if {[llength $added] + $resized_cells > 0} {
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  set edge_blockages [block_partition_edges]
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_3_eco_congestion.rpt
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
-  set edge_blockages [block_partition_edges]
   detailed_route -output_drc $report_dir/5_3_eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   unblock_partition_edges $edge_blockages
   write_db $level_dir/5_3_eco.odb

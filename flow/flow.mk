@@ -173,7 +173,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 # The same stages serve both levels from the clock tree on.
 define route_stages
 $(1)/5_1_grt.hash: $(1)/4_cts.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/global_route.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/global_route.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_1_grt.odb: $(1)/5_1_grt.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/global_route.tcl > $(1)/logs/5_1_grt.log 2>&1

@@ -4,6 +4,7 @@ set report_dir $level_dir/reports
 
 read_db $level_dir/4_cts.odb
 source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/partition_edges.tcl
 set flow_test_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -20,6 +21,7 @@ set_routing_layers -signal $min_signal_layer-$route_top_layer -clock $min_clock_
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set edge_blockages [block_partition_edges]
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -70,4 +72,5 @@ puts $summary "hold_ff_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene
 puts $summary "instances [llength [get_cells *]]"
 close $summary
 
+unblock_partition_edges $edge_blockages
 write_db $level_dir/5_1_grt.odb

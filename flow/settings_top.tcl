@@ -34,7 +34,7 @@ set min_clock_layer M4
 # M7 is not derated, because the router already halves M7 over the partitions' M6.
 set global_route_top_layer M8
 set partition_master iqt_carrier
-set partition_edge_blockage_um 0.1
+set partition_edge_blockage_um 0.6
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0 M8 1.0}
 set route_setup_margin_ps 10
 set hold_margin_ps 10
