@@ -49,6 +49,11 @@ top 25, M7 over partitions detail route     n/a       n/a         n/a        0  
 top 26, run 25 and ECO     ECO (stopped)    n/a       n/a         n/a        0         1      n/a
 top 27, ECO margins        sign-off         -35.8     -0.07       +1.7       0         0      6,174
 top 28, hold keeps setup   sign-off slack   -35.8     -0.07       +1.7       0         0      n/a
+top 29, link fence, M8     global route     -59.1     -0.10       +7.9       n/a       n/a    n/a
+top 30, link gates         clock tree       -13.5     -0.02       +9.1       n/a       n/a    n/a
+top 31, private gates      global route     -2046.4   -24.34      +3.7       0         n/a    n/a
+top 32, suggested region   detailed route   -18.1     -0.06       +4.1       0         1      n/a
+top 33, edge strips        detailed route   -25.4     -0.08       +1.4       0         0      n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -65,6 +70,9 @@ top run 27 takes run 24's detailed route through the ECO stage with its slew rep
 setup margin and the delay cells ahead of the reset synchronizers (records
 ``signoff`` and ``top_route``). Top runs 25 and 26 tried the router stack ending at M8, and top run 28 the ECO's hold
 repair keeping 40 ps of setup, which changed nothing (record ``signoff``).
+Top runs 29 to 33 are trials of the link's placement and the partition edges (record
+``top_link``), from the floorplan on the partition of carrier run 13, and give the flow's
+own figures at the last stage that they finished (top run 29 at the clock tree).
 Top run 23 reran the top from the scan stitching with the lockup latches (record
 ``top_scan``). Its row gives the flow's own final report, which reads the same as top run
 11's, and sign-off ran only its crossings, equiv and rtl checks on it.
