@@ -693,8 +693,23 @@ Top
   band, and the south row's reach it over the north row on M7 in one cycle.
 * Each north-edge pin of the south row has a repeater in the horizontal channel beside it,
   so that no driver sees the whole crossing of about 95 um alone.
+* The corrector link's registers stand at the east end of the band beside their pins,
+  with the gates that only they drive or load, so that the 350 ps left inside the block
+  for ``cor_ready`` is not spent on a crossing of the band.
+* Global placement runs with the channels and margins blocked, and the fences of the
+  carrier input registers and the link's region are set afterwards. Each fence or region
+  therefore also names the gates private to its registers (those that only its registers
+  load, and the inverters and buffers that only they drive), since these would otherwise
+  stay where global placement left them in the band. The link's region only places its
+  cells and is then dropped, because a fence is exclusive and would push the band's other
+  cells out of the east end.
+* The top's signals route on M2 to M7. Its global router works with a stack ending at M8
+  at zero capacity, because with M7 as its top layer it carries the partitions' M6
+  obstruction up onto M7 and leaves no M7 over the partitions. While the routers run, M7
+  is blocked in a 0.6 um strip inside each partition's west and east edge, so that a net
+  steps down from M7 to M6 in the channel and not into the partition's M6 obstruction.
 * Channels and the west margin hold only repeaters, clock buffers and the carrier input
-  registers (with the gates of their synchronous reset). The floorplan check fails on any
+  registers (with the gates of their synchronous reset and the inverters behind them). The floorplan check fails on any
   other cell below the band. The top's clock-buffer density check takes its mean over the
   top's own placeable area (the band, margins and channels).
 
