@@ -369,6 +369,38 @@ case.
      - The plan's grid table now reads 84 tracks.
      - ``scripts/power_sources.py``, which fails when the copies see different M7
        landings
+   * - C7
+     - The fence of each carrier's input registers now holds the synchronous-reset gate
+       of ``in_valid``, and the clock-tree stage's hold repair may put a buffer between
+       that gate and the register's D pin. The floorplan check accepts a gate below the
+       band only when it drives input-register D pins directly. In top run 33 the hold
+       repair put ``hold7283`` behind ``_50875_`` (AND2x2 at 8.7, 30.8 um, in the
+       ``car1_inputs`` fence), and the check then fails channel contents on the clock-tree
+       and routed databases, although it passes on the placed one. Sign-off runs it on
+       the final database.
+     - medium
+     - None yet. The check must follow a reset gate through buffers to the input
+       registers, or the hold repair must leave the gate's net alone. The check is not a
+       document, so it was left as it is.
+     - Floorplan check (``scripts/check_floorplan.py``, channel contents), run by
+       ``make signoff`` on the final database. On top run 33 it passes ``3_place`` and
+       fails ``4_cts`` and ``5_2_route``
+   * - C8
+     - The link's private gates are traced on the synthesized netlist before global
+       placement, so a buffer that timing-driven global placement inserts on a link net
+       is never named. Global placement places the link's registers near the engine and
+       buffers their nets there, and the region then moves only the registers and the
+       traced gates. In top run 33 ``cor_ready`` passes ``wire778`` at x = 236.6 um,
+       then ``place5648`` (BUFx3) at x = 164.0 um, 62 um west of the link's region,
+       and comes back to ``_39464_`` at x = 226.4 um. That detour costs about 134 ps of
+       the 204 ps from the port to ``cor_valid``'s D pin (SS, placement parasitics on the
+       routed database, read for this review). The path still meets setup there.
+     - medium
+     - None yet. The region's members must be traced again after global placement,
+       before they are moved, so that buffers placed on their private nets move with
+       them.
+     - Top sign-off timing at SS on ``cor_ready`` to ``u_corlink.cor_valid``, with the
+       link's 650 ps port budget
 
 We found these cases sound:
 
@@ -396,6 +428,21 @@ We found these cases sound:
 * The south row's crossings. The 213 north-edge pins of a partition meet about 1,200
   M7 tracks over the partition that the straps leave free (a strap pair takes about 22
   of every 84 tracks), provided that the pins spread over at least 19 um of the edge.
+* The link's region after it is dropped. In top run 33, 556 of its 557 members (one
+  was removed by repair) stand between x = 226.0 and 236.9 um after detailed routing, and
+  the 12 um strip is 48.9% full against 48.1% for the strip west of it, so repair and
+  legalization did not scatter them.
+* The global router's stack. In top run 33 M8 has zero resources and zero demand, and M7
+  keeps all 766,003 of its resources with 7.75% used. A route over a partition cannot turn
+  there, since M6 below is the partition's, so every jog falls in the channels or the band,
+  as the plan states.
+* The M7 strips at the side edges. The partition's 213 M5 pins lie from 4.32 to
+  105.05 um along its north edge and the 25 M4 sample pins need no M7, so no pin is
+  under a strip. The first and last supply landings on M6 lie at least 2 um inside the
+  edges. Each strip takes 9 or 10 of the 1,691 M7 tracks across a partition, against
+  about 1,230 left after the straps for 213 crossings. Note that the abstract's M6
+  obstruction ends at x = 107.19 um, 1.08 um short of the east edge, and the partition's
+  layout holds no M1 to M6 shape in that margin, so the east strips guard against nothing.
 
 We did not work out how far the top's IR run, which spreads a partition's current over
 its landings, understates the drop above the multiplier rows. The +128.5 ps of shift
