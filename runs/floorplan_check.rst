@@ -35,3 +35,25 @@ settings with ``max_signal_layer M6``      FAIL routing layers: M6 against M5   
 
 The keep-out test looks at placed cells and leaves taps and end caps out. Routing layers are
 checked in the settings, since global routing has not run yet.
+
+Reset gates behind hold buffers
+-------------------------------
+
+The channel-content rule lets a gate stand below the band when it drives only the D pins of
+carrier input registers, since that is their synchronous reset. The hold repair puts
+buffers between such a gate and its register, and the check then counted the gate as a
+stranger. This was the one failing cell of top run 27: ``_50875_`` (AND2x2 in the west
+margin) is the reset gate of ``in_valid[1]`` and drove ``hold7290``. It had been read as a
+gate of the statistics read, which was wrong. The check now follows a gate's loads through
+buffers and inverters, up to eight deep, to the registers.
+
+==========================================================  =====================================
+Database                                                    Channel contents
+==========================================================  =====================================
+top run 27, final, check before the change                  FAIL, ``_50875_``
+top run 27, final                                           PASS
+top run 33, detailed route                                  PASS
+top run 33, detailed route, ``_39650_`` (AND2x2 driving     FAIL, ``_39650_`` at (122.0, 120.1) um
+``place3969`` and then ``align_err[3]``) moved into the
+vertical channel
+==========================================================  =====================================

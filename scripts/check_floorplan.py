@@ -50,14 +50,24 @@ def read_settings(path):
     return values
 
 
-def feeds_input_register(inst):
-    """A gate that drives only input registers' D pins is their synchronous reset."""
+def feeds_input_register(inst, depth=8):
+    """A gate that drives only input registers' D pins is their synchronous reset.
+
+    Hold buffers that the repairs put between the gate and the register are followed."""
     loads = []
     for iterm in inst.getITerms():
         if iterm.isOutputSignal() and iterm.getNet() is not None:
             loads += [load for load in iterm.getNet().getITerms() if load.isInputSignal()]
-    return bool(loads) and all(INPUT_REGISTER.match(load.getInst().getName()) and load.getMTerm().getName() == "D"
-                               for load in loads)
+    if not loads or depth == 0:
+        return False
+    for load in loads:
+        cell = load.getInst()
+        if INPUT_REGISTER.match(cell.getName()) and load.getMTerm().getName() == "D":
+            continue
+        if CHANNEL_CELLS.match(cell.getMaster().getName()) and feeds_input_register(cell, depth - 1):
+            continue
+        return False
+    return True
 
 
 def edge_of(box, die):
