@@ -379,9 +379,9 @@ case.
        and routed databases, although it passes on the placed one. Sign-off runs it on
        the final database.
      - medium
-     - None yet. The check must follow a reset gate through buffers to the input
-       registers, or the hold repair must leave the gate's net alone. The check is not a
-       document, so it was left as it is.
+     - The check now follows a gate's loads through buffers to the input registers. It
+       passes top runs 27 and 33 and still fails a band gate moved into the channel
+       (record ``floorplan_check``).
      - Floorplan check (``scripts/check_floorplan.py``, channel contents), run by
        ``make signoff`` on the final database. On top run 33 it passes ``3_place`` and
        fails ``4_cts`` and ``5_2_route``
@@ -448,5 +448,6 @@ We did not work out how far the top's IR run, which spreads a partition's curren
 its landings, understates the drop above the multiplier rows. The +128.5 ps of shift
 hold behind leaving out the lockup latches was read before the tree was balanced on the
 partitions' port registers, so it must be read again on the flat netlists of the next
-top run. The plan does not describe the channel blockage during global placement or the
-top's global-route layers, and they were not reviewed.
+top run. The channel blockage during global placement and the global router's layers
+were added to the plan after this review and were reviewed in cases C7 and C8 and the
+last three cases found sound.
