@@ -8,9 +8,9 @@ is configured over AXI4-Lite on its north edge and is tested through the TAP and
 scan ports on its south edge. These notes list what the SoC must provide around it and
 what it can rely on. Ports, registers and protocols are in the interface specification.
 
-Figures come from the last runs, top run 11 and carrier run 12. They are not from a
-release run, and each one marked "refresh" is to be taken again from the release run
-(see the release notes).
+Figures come from release run 1, a clean rebuild by ``make signoff`` from an empty build
+folder at commit 4891a5a. In that run the partition passes its sign-off and the top does
+not, so the block is not signed off (see Open items).
 
 Supply and bumps
 ----------------
@@ -24,26 +24,45 @@ the block's own M9 straps.
 Item         Value
 ===========  ===========================================================================
 bumps        25, in 5 columns and 5 rows, 13 VDD and 12 VSS
-centres      x and y at 17.180, 67.180, 117.180, 167.180 and 217.180 um from the block's
-             origin
+centres      x at 20.267, 70.267, 120.267, 170.267 and 220.267 um and y at 20.268,
+             70.268, 120.268, 170.268 and 220.268 um from the block's origin
 net          VDD where column plus row (both counted from 0 at the south-west) is even,
              VSS where it is odd
 grid         M9 and M8 straps of 2.0 um at 12.5 um under the bumps, M7 at 5.376 um
              stitched down onto the partitions' M6 straps
 ===========  ===========================================================================
 
-The bump positions are the ones the sign-off run of top run 11 used as feed points. The
-SoC's bump map must place a bump of the same net at each of these centres, because the
-grid has no other entry.
+The bump positions are the ones the top's sign-off run of release run 1 used as feed
+points. The SoC's bump map must place a bump of the same net at each of these centres,
+because the grid has no other entry.
 
-Power and drop (refresh):
+The block draws 163.7 mW at FF on the virus workload in the top's sign-off run of release
+run 1, and the IR report scales this to 196.1 mW at 1.2 times the dynamic power. 137.9 mW
+of it is in the macros. Each partition counts with the 31.56 mW of its own sign-off run,
+and the SRAMs' power rests on their typical views and the 3 mW a macro of the sign-off
+configuration, so the figure is an estimate.
 
-* 158.8 mW at FF on the virus workload, whole block, from the sign-off run of top run 11.
-  131.6 mW of it is in the partitions and the SRAMs, whose power is configured at 3 mW a
-  macro, so the figure is an estimate.
-* Static drop 2.08% of VDD in the sign-off run (limit 1.66%) and 2.49% at 1.2 times the
-  virus activity and FF (the top's share is 2.0% of the 3% budget), worst at
-  ``u_carrier3``'s M6 pins. Both are open.
+Static drop in release run 1 is given below for each level and rail at FF (0.77 V).
+Sign-off runs at the virus activity (1.0 x) and the IR report at 1.2 times it, where the 3%
+budget is shared as 2.0% in the top and 1.0% in each partition. Every figure passes.
+
+=======  ====  ======  ==================  =====  =========================================
+Level    Rail  Run     Drop                Limit  Location
+=======  ====  ======  ==================  =====  =========================================
+top      VDD   1.0 x   0.928% (7.15 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
+top      VDD   1.2 x   1.111% (8.55 mV)    2.0%   (156.39, 222.05) um, M4 pins of
+                                                  ``u_basis.u_macro``
+top      VSS   1.0 x   0.844% (6.50 mV)    1.66%  (145.48, 242.46) um, clock buffer
+                                                  ``clk_core_sram480``
+top      VSS   1.2 x   1.013% (7.80 mV)    2.0%   (145.48, 242.46) um on M1, the same buffer
+carrier  VDD   1.0 x   0.348% (2.68 mV)    0.83%  (27.16, 44.01) um, clk_core tree buffer
+                                                  ``clkbuf_2_1_0_clk_core``
+carrier  VDD   1.2 x   0.421% (3.24 mV)    1.0%   (27.16, 44.01) um on M1, the same buffer
+carrier  VSS   1.0 x   0.378% (2.91 mV)    0.83%  (14.31, 60.48) um, clk_core leaf buffer
+                                                  ``clkbuf_leaf_9_clk_core``
+carrier  VSS   1.2 x   0.541% (4.16 mV)    1.0%   (32.48, 13.50) um on M1, hold buffer
+                                                  ``hold4255``
+=======  ====  ======  ==================  =====  =========================================
 
 Physical
 --------
@@ -103,27 +122,42 @@ at the pins. A skew between the two pins adds to those paths, and sign-off allow
 the clocks' own uncertainty (30 ps on clk_core and 60 ps on clk_cfg for setup, 8 ps for
 hold). tck crosses to the other clocks only through two-stage synchronizers.
 
-Insertion delay from each clock pin to the block's own registers, as the mean arrival
-with its range (sign-off run of top run 11, refresh):
+Insertion delay from each clock pin to the block's own registers is given below as the mean
+arrival with its range, in the func mode of the top's sign-off run of release run 1. The
+means are sign-off's clocks figures, and the ranges come from its timing tables, which list
+the clock arrival at every register.
 
-=========  ==========  ================================  ================  ================
-Clock      Registers   SS                                TT                FF
-=========  ==========  ================================  ================  ================
-clk_core   7,033       743.6 ps (622.6 to 769.3)         582.0 ps          487.1 ps
-clk_cfg    425         608.7 ps (596.5 to 618.1)         447.9 ps          352.9 ps
-tck        87          323.3 ps (316.2 to 329.1)         251.7 ps          210.0 ps
-=========  ==========  ================================  ================  ================
+=========  ==========  =========================  =========================  =========================
+Clock      Registers   SS                         TT                         FF
+=========  ==========  =========================  =========================  =========================
+clk_core   7,078       421.8 ps (367.2 to 475.4)  312.0 ps (273.8 to 352.1)  249.5 ps (220.5 to 281.5)
+clk_cfg    425         401.9 ps (391.7 to 418.7)  296.0 ps (288.1 to 308.7)  234.1 ps (227.4 to 243.9)
+tck        87          267.6 ps (255.1 to 274.0)  205.7 ps (197.1 to 210.6)  169.8 ps (163.3 to 174.1)
+=========  ==========  =========================  =========================  =========================
 
-The partitions hang on the same clk_core tree. Their clock pins see 434.4 to 438.9 ps at
-SS and 255.6 to 265.1 ps at FF (our own timing of the sign-off database with its
-parasitics), and each partition adds its own mean insertion of 241.3 ps at SS, 173.4 ps at
-TT and 135.9 ps at FF (carrier run 12). The top's SRAM clock pins see 749.9 and 764.1 ps
-at SS.
+clk_cfg's registers are clocked 19.9 ps before clk_core's mean at SS and 15.4 ps before it
+at FF. The port registers lie within 41.5 ps of their clock's mean at SS on clk_core (236
+registers), 8.0 ps on clk_cfg and 12.6 ps on tck, against sign-off's limit of 50 ps on
+clk_core.
 
-Two offsets inside the block are open and will move these figures. clk_cfg's registers
-are clocked 135 ps before clk_core's mean at SS, and the partitions' registers about 66
-ps before it (90 ps at FF). The next tree balances the top on the partitions' port
-registers.
+The partitions hang on the same clk_core tree. Sign-off does not report their clock pins.
+The flow's clock-tree stage of release run 1, on estimated parasitics, puts the four pins
+at 233.0 to 237.2 ps at SS and 142.2 to 144.6 ps at FF. The flat timing of release run 1,
+with extracted parasitics, passes the last top buffer ahead of ``u_carrier0``,
+``u_carrier2`` and ``u_carrier3`` at 211.4 to 220.1 ps at SS, and its reports do not reach
+``u_carrier1``.
+
+Behind its pin, the partition's sign-off run of release run 1 gives a mean insertion of
+214.7 ps at SS, 157.1 ps at TT and 126.1 ps at FF. Its timing views, which the top's
+sign-off reads, put the 374 port registers at 133.5 to 198.9 ps at SS, 103.1 to 156.6 ps
+at TT and 85.9 to 133.3 ps at FF on the rising edge. The flat timing agrees with the views
+(a port register of ``u_carrier3`` at 148.9 ps after the last top buffer at SS). Sign-off's
+clocks check puts the same port registers within 21.4 ps of its 214.7 ps mean at SS, and
+why it reads later than the views has not been traced.
+
+The top's SRAM clock pins appear only in sign-off's hold paths at FF, where the history
+SRAM's pin sees 296.2 ps, 46.7 ps after clk_core's mean. No SS figure for either SRAM pin
+is in the release run's reports.
 
 Resets
 ------
@@ -213,8 +247,11 @@ CTRL.enable, STATUS.busy, MBIST running and STATUS.core_reset are all 0, else re
 set. A run applies March C- to all ten macros at once at clk_core, and done rises 1,348
 clk_cfg cycles after STATUS.mbist_running (2.7 us at 500 MHz). Fail bits 0 to 7 are the
 cross and power macros of carriers 0 to 3 (cross at ``2c``), bit 8 is the basis and bit 9
-the history. The SRAM contents are lost, so the basis is written again afterwards. All ten
-macros passed from four starts on the linked final netlists of top run 11.
+the history. The SRAM contents are lost, so the basis is written again afterwards.
+
+In release run 1 all ten macros passed on the linked final netlists of both levels, in
+three MBIST runs from each of four starts (124,319 clk_core cycles), and both partition
+macros passed on the partition's final netlist alone.
 
 Scan
 ~~~~
@@ -222,20 +259,22 @@ Scan
 The flops are SDFH cells, whose only output is QN, so a chain inverts at every flop.
 ``test_mode`` and ``scan_en`` are held at 1 while shifting, with clk_core and clk_cfg at
 10 ns. Chains 0 to 3 run through the top's own segment and then chain ``k`` of each
-partition in turn. Lengths from the scan record of top run 11 (refresh):
+partition in turn. Lengths from the scan record of release run 1:
 
 =====  ========  ======  ===========  =================  ==================
 Chain  Clock     Length  Top's flops  Each partition     Output inverted
 =====  ========  ======  ===========  =================  ==================
-0      clk_core  5,155   1,759        849                yes
-1      clk_core  5,155   1,759        849                yes
-2      clk_core  5,155   1,759        849                yes
-3      clk_core  5,140   1,756        846                no
+0      clk_core  5,166   1,770        849                no
+1      clk_core  5,166   1,770        849                no
+2      clk_core  5,166   1,770        849                no
+3      clk_core  5,152   1,768        846                no
 4      clk_cfg   425     425          none               yes
 =====  ========  ======  ===========  =================  ==================
 
-A load takes 5,155 shift cycles, 51.6 us at 100 MHz. All five chains shifted through the
-linked final netlists of top run 11.
+A load takes 5,166 shift cycles, 51.7 us at 100 MHz. In release run 1 all five chains
+shifted through the linked final netlists at their recorded lengths and inversions, with
+random, all-zeros and all-ones patterns, and so did the partition's four chains through
+its own netlist.
 
 SRAM views
 ----------
@@ -249,30 +288,27 @@ both macros must not be used, since they OR each write into the old word.
 Open items
 ----------
 
-The block is not signed off. These items are open in the last runs, each with its figure
-in the sign-off pending list:
+The block is not signed off. These items are open in release run 1:
 
-* partition: clock-pin slew at TT of 123.0 ps against 60 ps on 116 of 3,393 pins;
-* top: setup -37.3 ps at SS (17 endpoints, ``part_rst_n`` to ``u_carrier3``) and hold
-  -40.4 ps at FF (345 endpoints, partition outputs into the crossbar), with the ECO repair
-  left out of the run;
-* top: port-register skew of 121 ps against 50 ps (50 of 236 port registers) and
-  clock-pin slew of 60.5 ps against 60 ps on 7 of 7,545 pins;
-* top: data slew up to 551.8 ps against 320 ps on 44 pins, the crossbar's partition
-  inputs and hold buffers;
-* top: 41 clock-domain crossings (reset, TAP and MBIST synchronizers) without an entry in
-  the sign-off configuration;
-* top: the partitions' scan inputs differ from the synthesized netlist in equivalence,
-  since scan stitching drives them, and one solver register (``u_engine.u_solver.part[43]``)
-  is left undecided;
-* top: static drop 2.08% against 1.66% at the virus activity, and 2.49% against 2.0% at
-  1.2 times it;
-* top: the level check cannot pass while the partition's own run is open;
-* top: 19 clock buffers in the worst 10 um square against a limit of 9.85;
-* flat timing over both levels: setup -145.3 ps at SS, hold -77.2 ps at FF and -120.8 ps
-  in shift at SS;
-* the top's own logic is 43,488 placed cells against 16,000 planned (the design plan,
-  section Size);
-* statistics-read and crossbar registers spill into the top's channels and west margin;
-* the four-state run on the linked netlists does not catch a partition whose ``rst_n`` is
-  tied high.
+* The top's sign-off fails on routing, with two M6 shorts against the partitions'
+  obstructions (``u_carrier0`` with net4420 at (118.326, 154.384) um and ``u_carrier3``
+  with net6858 at (129.525, 62.352) um).
+* The top's slack check is open. Setup is -1.4 ps at SS in func and bist, on one endpoint
+  of the statistics read. Hold is -6.4 ps at FF on 44 endpoints into the history SRAM's
+  write data (0.11 ns in all) and -3.1 ps at SS on ``st_rdata[95]`` from ``u_carrier0``.
+  Hold at TT misses by 1.6 ps on one scan input in the solver.
+* The top's electrical check is open on one pin, with a data slew of 327.3 ps against
+  320 ps at SS.
+* Flat timing over both levels fails with setup -1.4 ps and hold -17.4 ps at SS (the
+  same ``st_rdata[95]`` path), and hold -6.4 ps at FF.
+* The top's worst 10 um square at (66.1, 202.1) um holds 16 clock buffers and inverters
+  against a limit of 8.98.
+* The partition's utilization is 60.4% against the floorplan check's 54% (+6).
+* The top's floorplan check failed its channel contents on one reset gate (``_50875_``,
+  AND2x2 at (8.7, 30.8) um) that stands behind hold buffers. The fault was in the check,
+  which was corrected afterwards.
+* The top's own logic is 40,134 placed cells (taps, fill and decap aside) against 16,000
+  planned (the design plan, section Size). Sign-off's size check passes it at 30,947
+  logic cells against its limit of 48,000.
+* The SRAM views are typical only, so every timing, power and drop figure that rests on
+  an SRAM is an estimate.
