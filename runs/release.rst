@@ -1,0 +1,89 @@
+Release runs
+============
+
+A release run is the clean rebuild that the release needs: a fresh clone of the
+repository, an empty build folder, and one command,
+
+::
+
+   make -j2 signoff THREADS=6 JOBS=8
+
+which synthesizes both levels, takes them to GDS through the ECO stage, writes the views,
+runs the sign-off command on each level with ``--record`` and then the project's own checks
+(``scripts/signoff.sh``). Every line of the make output was stamped with the wall-clock time,
+and the stage times below come from those stamps. The flow ran at six threads and sign-off
+at eight jobs. ``-j2`` only lets the top's synthesis run beside the partition's flow.
+
+Release run 1 (commit 4891a5a)
+------------------------------
+
+Started at 22:57:30 and ended at 01:19:57 (2 h 22 min), with ``make`` exiting 2 because
+five steps failed.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition synthesis to clock tree       4 min       synthesis 52 s
+partition global route and repair       4.0 min
+partition detailed route                15.1 min
+partition ECO (whole reroute)           17.0 min
+partition finish and views              1.1 min
+top synthesis                           1 min       beside the partition's flow
+top floorplan to clock tree             13.8 min    placement 2.2 min
+top global route and repair             4.1 min     7 overflow iterations, no overflow
+top detailed route                      22.7 min    1 short (u_carrier3, M6)
+top ECO (whole reroute)                 23.4 min    898 cells added; the short stayed
+top finish and views                    2.0 min
+sign-off, ``iqt_carrier``               8.5 min
+sign-off, ``iqt_top``                   20.2 min
+own checks                              10.2 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL iqt_top (not signed off): 25 passed; failed: routing; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   13 passed, 5 failed
+
+======================================  ========  ===============================================
+Check                                   Result    Figure
+======================================  ========  ===============================================
+sign-off, ``iqt_carrier``               PASS      setup +11.1 ps, hold +15.1 ps, IR 0.378%
+sign-off, ``iqt_top``                   FAIL      routing: 2 M6 shorts against partition
+                                                  obstructions; slack: setup -1.4 ps at SS, hold
+                                                  -6.4 ps at FF (44 endpoints); electrical: slew
+                                                  327 ps against 320 on one pin
+feed points, both levels                PASS      written again from the final databases
+clock density, partition                PASS      5 against 5.20
+clock density, top                      FAIL      16 against 8.98 at (66.1, 202.1) um
+SLVT share, both levels                 PASS      0%
+floorplan check, partition              FAIL      utilization 60.4% against 54% (-2/+6)
+floorplan check, top                    FAIL      channel contents: ``_50875_``, the reset gate of
+                                                  ``in_valid[1]`` behind a hold buffer (a fault of
+                                                  the check, below)
+scan shift, both levels                 PASS      4 chains of 849, 849, 849, 846; 5 chains of
+                                                  5,166, 5,166, 5,166, 5,152, 425
+flat timing                             FAIL      setup -1.4 ps at SS, hold -17.4 ps at SS and
+                                                  -6.4 ps at FF
+MBIST, linked netlists and partition    PASS      all ten macros from four starts
+four-state, linked netlists             PASS
+IR at 1.2 x, partition                  PASS      VDD 0.421%, VSS 0.541% (limit 1%)
+IR at 1.2 x, top                        PASS      VDD 1.111%, VSS 1.013% (limit 2%); sums 1.53%
+                                                  and 1.55%
+======================================  ========  ===============================================
+
+The partition's netlist and DEF are byte for byte those of carrier run 13, and its sign-off
+figures are the same. The top differs from the stage-by-stage runs in the ways that its
+commit does: cor_ready now meets setup (its registers and gates stand beside the link's
+pins), data slew fell from 401 ps on 20 pins to 327 ps on one, and flat setup went from
+-101.4 ps to -1.4 ps. The two shorts come from the edge blockage of this commit, a 0.2 um
+strip across each side edge for the detailed router only: one is the short of top run 32
+at ``u_carrier3``, and the other lies at x = 118.326 um, where ``u_carrier0``'s M6
+obstruction ends 1.08 um short of its east edge. The flow's detailed router did not flag
+the second one.
+
+The corrected floorplan check (record ``floorplan_check``) passes on this run's top database
+(7 of 7). It was run by hand after the release run, on the same database.
+
+A first attempt at commit 5bcb73f was stopped after 26 minutes, in the partition's ECO
+stage, when top run 31 showed that its link fence broke the top (record ``top_link``).
