@@ -6,9 +6,10 @@ four ``iqt_carrier`` partitions and ten SRAMs, built in ASAP7 for 1.0 GHz at SS.
 release is the hand-off folder that ``make handoff`` writes from one commit, with the
 manifest that names every file, its make target, size and sha256, and that commit.
 
-These notes are a skeleton until the release run. Figures filled in now are from carrier
-run 12 and top run 11, the last runs, and are marked as such. No release run has been
-made, and the block is not signed off.
+The release is not signed off. Release run 2, a clean rebuild by ``make signoff`` from a
+fresh clone at commit ceca94c, gives SIGNOFF PASS on the partition and misses the top by
+0.3 ps of hold at FF on two endpoints. Of the four exit criteria, the IR report and the
+scan and MBIST simulations are met, and sign-off and the clock-buffer density are not.
 
 Release
 -------
@@ -16,116 +17,97 @@ Release
 =====================  ==============================================================
 Item                   Value
 =====================  ==============================================================
-commit                 (release run) the hash that the hand-off manifest records.
-                       ``make handoff RELEASE=1`` fails on a tree that is not clean.
+release run            release run 2, commit ceca94c, 23:56 to 02:10 (``runs/release.rst``)
 RTL                    frozen at d78460a (the design plan, section Levels)
 hand-off               GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per
                        mode (func, shift, bist) and the grid script of each level, with
-                       the IR and timing reports
-last runs              carrier run 12 and top run 11, on the flow at commit 048655a
+                       the IR and timing reports; ``make handoff RELEASE=1`` refuses a
+                       tree that is not clean and has not been run for a release
 =====================  ==============================================================
 
 Exit criteria
 -------------
 
-The release needs all four. Each criterion names its run and leaves a place for the
-release figure.
-
 1. Sign-off at both levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --release`` ends in SIGNOFF PASS on ``iqt_carrier`` and then on
-``iqt_top``, on the same GDS and RTL, with nothing open. The main targets:
-
-==============================  ====================  ===================  ====================  ==============
-Target                          Bar                   Carrier run 12       Top run 11            Release run
-==============================  ====================  ===================  ====================  ==============
-setup at SS, 1.0 GHz            slack >= 0            +20.3 ps             -37.3 ps
-hold at FF                      slack >= 0            +1.6 ps              -40.4 ps (-43.4 ps
-                                                                           in shift at SS)
-clock-pin slew at TT            at most 60 ps         123.0 ps             60.5 ps
-port-register skew              at most 50 ps         49.5 ps              121.0 ps
-static drop, virus at 1.0 x     0.83% and 1.66%       0.456%               2.08%
-DRC and LVS                     clean                 clean                clean
+==============================  ====================  ===================  ===========================
+Target                          Bar                   ``iqt_carrier``      ``iqt_top``
+==============================  ====================  ===================  ===========================
+setup at SS, 1.0 GHz            slack >= 0            +11.1 ps             +0.7 ps
+hold, every mode and corner     slack >= 0            +15.1 ps             -0.3 ps at FF, 2 endpoints
+clock-pin slew, port skew       60 ps, 50 ps          pass                 pass
+data slew, capacitance          Liberty and SDC       pass                 pass
+static drop, virus at 1.0 x     0.83% and 1.66%       pass                 pass
+routing, DRC and LVS            clean                 pass                 pass
 throughput                      4 samples a cycle     4.000                4.000
 update latency                  at most 1,500 cycles  788                  788
-verdict                         SIGNOFF PASS          FAIL, clocks open    FAIL, eight checks
-                                                                           open
-==============================  ====================  ===================  ====================  ==============
-
-In the last runs every failed check but the open ones failed only because a pending row
-had nothing left under it, and those rows were removed.
+verdict                         SIGNOFF PASS          PASS                 FAIL (hold open; a stale
+                                                                           pending row for slew)
+==============================  ====================  ===================  ===========================
 
 2. IR drop at the virus activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The IR report gives each rail's worst static drop and its location at each level, at 1.2
-times the virus activity and FF (0.77 V), against the plan's shares of the 3% budget.
+At 1.2 times the virus activity and FF (0.77 V), fed only from the bumps (the top) and
+from the top's M7 landings (the partition), each SRAM at 3 mW over its footprint:
 
-=======  ====  ========  ============  ==================================================  ==============
-Level    Rail  Share     Last run      Location in the last run                            Release run
-=======  ====  ========  ============  ==================================================  ==============
-carrier  VDD   1.0%      0.289%        (27.59, 38.07) um on M1, a clk_core tree buffer
-carrier  VSS   1.0%      0.573%        (91.21, 21.06) um on M1, a clk_core leaf buffer
-top      VDD   2.0%      2.492%        (183.54, 44.64) um, M6 pins of ``u_carrier3``
-top      VSS   2.0%      2.453%        (183.54, 44.25) um, M6 pins of ``u_carrier3``
-=======  ====  ========  ============  ==================================================  ==============
+=======  ====  =====  ========  =========================================================
+Level    Rail  Share  Drop      Location
+=======  ====  =====  ========  =========================================================
+carrier  VDD   1.0%   0.421%    (27.16, 44.01) um on M1, ``clkbuf_2_1_0_clk_core``
+carrier  VSS   1.0%   0.541%    (32.48, 13.50) um on M1, ``hold4255``
+top      VDD   2.0%   1.111%    (156.39, 222.05) um, M4 pins of ``u_basis.u_macro``
+top      VSS   2.0%   1.013%    (145.48, 242.46) um on M1, ``clk_core_sram480``
+=======  ====  =====  ========  =========================================================
 
-The carrier figures are from carrier run 12 and the top figures from top run 11. The top
-fails its share on both rails.
+The sums over both levels are 1.53% on VDD and 1.55% on VSS against 3%. The grid scripts
+are ``flow/pdn_carrier.tcl`` and ``flow/pdn_top.tcl``, and the maps and the breakdown by
+layer are in the IR record. The SRAM power and views are estimates. The bench's virus run
+does not yet report the idle cycles of the solver and projection between its first and
+last job, which the release asks for, so that figure is missing.
 
 3. Clock-buffer density
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-No 10 um square of the final placement holds more clock buffers and inverters than twice
-the level's mean.
-
-=======  ============================  ==========  =====================  ==============
-Level    Worst square, last run        Limit       Run                    Release run
-=======  ============================  ==========  =====================  ==============
-carrier  2 at (39.1, 1.1) um           2.64        carrier run 12, PASS
-top      19 at (25.1, 183.1) um        9.85        top run 11, FAIL
-=======  ============================  ==========  =====================  ==============
+=======  ======================================  ==========  ======
+Level    Worst 10 um square                      Limit       Result
+=======  ======================================  ==========  ======
+carrier  5 at (50.1, 1.1) um                     5.20        PASS
+top      16 at (66.1, 202.1) um                  8.98        FAIL
+=======  ======================================  ==========  ======
 
 4. Scan shift and MBIST on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every chain shifts through the final netlist at its recorded length and inversion, and
-MBIST passes on all ten macros through the linked final netlists of both levels.
-
-==================  ============================================  =====================  ==============
-Simulation          Last run                                      Run                    Release run
-==================  ============================================  =====================  ==============
-scan, carrier       4 chains of 849, 849, 849 and 846 pass        carrier run 12
-scan, top           5 chains of 5,155, 5,155, 5,155, 5,140 and    top run 11
-                    425 pass
-MBIST, carrier      both macros pass from four starts             carrier run 12
-MBIST, top          all ten macros pass from four starts,         top run 11
-                    124,319 clk_core cycles
-==================  ============================================  =====================  ==============
+==================  ============================================  ======
+Simulation          Release run 2                                 Result
+==================  ============================================  ======
+scan, carrier       4 chains of 849, 849, 849 and 846             PASS
+scan, top           5 chains of 5,166, 5,166, 5,166, 5,152, 425   PASS
+MBIST, carrier      both macros from four starts                  PASS
+MBIST, top          all ten macros from four starts, 124,319      PASS
+                    clk_core cycles
+==================  ============================================  ======
 
 What is signed off
 ------------------
 
-Nothing yet. At release this section lists both levels' SIGNOFF PASS lines and the run
-records of the release run. In the last runs the partition passes every check of its
-sign-off run except clock-pin slew, and the function, coverage and mutant checks pass at
-both levels.
+``iqt_carrier``: SIGNOFF PASS in release run 2, with its own checks passing except the
+final utilization (below).
 
 What is open
 ------------
 
-From the last runs (carrier run 12 and top run 11), each item with its figure in the
-sign-off pending list and in the integration notes (section Open items):
+Each item stands in the sign-off pending list with its figure.
 
-* the partition's clock-pin slew at TT;
-* the top's setup and hold between the top and the partitions, port skew, clock and data
-  slew, crossings without an entry, equivalence of the partitions' scan inputs and one
-  undecided solver register, static drop, and the level check;
-* the top's clock-buffer density and IR drop at 1.2 times the virus activity (criteria 2
-  and 3);
-* flat timing over both levels, setup -145.3 ps at SS and hold -77.2 ps at FF;
-* the top's ECO repair, which this pass leaves out;
-* the top's own logic at 43,488 placed cells against the 16,000 planned (the design plan,
-  section Size);
+* the top's hold at FF, -0.3 ps on two endpoints after the ECO's whole reroute; the ECO
+  stage at the current commit puts a delay buffer ahead of each, and has not been through
+  a release run;
+* flat hold across the hierarchy, -3.3 ps at SS from ``u_carrier0/st_rdata[95]``;
+* the top's clock-buffer density (criterion 3);
+* the partition's final utilization, 60.4% against 54% +6;
+* the top's own logic at 40,134 placed cells against the 16,000 first planned (the design
+  plan, section Size);
+* the idle cycles of the solver and projection in the virus run are not reported;
 * SRAM views that are typical only, so every SRAM-based figure is an estimate.

@@ -85,5 +85,71 @@ the second one.
 The corrected floorplan check (record ``floorplan_check``) passes on this run's top database
 (7 of 7). It was run by hand after the release run, on the same database.
 
+Release run 2 (commit ceca94c)
+------------------------------
+
+Release run 2 differs from run 1 only in the partition edges: the M7 strip lies 0.6 um
+inside each partition side edge and stands while both routers run (record ``top_link``).
+It started at 23:56:02 and ended at 02:09:46 (2 h 14 min), beside release run 1's top for
+its first hour, and ``make`` exited 2 because five steps failed.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition synthesis to clock tree       7.6 min     beside release run 1's top
+partition global route and repair       6.1 min
+partition detailed route                16.0 min
+partition ECO (whole reroute)           18.0 min
+partition finish and views              1.4 min
+top floorplan to clock tree             11.2 min
+top global route and repair             3.9 min     7 overflow iterations, no overflow
+top detailed route                      15.2 min    no violation
+top ECO (whole reroute)                 17.1 min    900 cells added, no violation
+top finish and views                    1.9 min
+sign-off, ``iqt_carrier``               7.6 min
+sign-off, ``iqt_top``                   18.2 min
+own checks                              9.5 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL iqt_top (not signed off): 26 passed; failed: electrical; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   13 passed, 5 failed
+
+The top's electrical check passes every item and fails only because the pending row for
+data slew no longer has a miss under it. The one open class is hold: -0.3 ps at FF on two
+endpoints, the scan input of ``u_engine.u_solver.his_word[61]`` and ``wd_in[47]`` of the
+history SRAM (10% SRAM derate). Setup is +0.7 ps. Routing passes.
+
+======================================  ========  ===============================================
+Check                                   Result    Figure
+======================================  ========  ===============================================
+sign-off, ``iqt_carrier``               PASS      setup +11.1 ps, hold +15.1 ps, IR 0.378%
+sign-off, ``iqt_top``                   FAIL      hold -0.3 ps at FF (2 endpoints); the stale
+                                                  pending row for data slew
+clock density, partition                PASS      5 against 5.20
+clock density, top                      FAIL      16 against 8.98 at (66.1, 202.1) um
+SLVT share, both levels                 PASS      0%
+floorplan check, partition              FAIL      utilization 60.4% against 54% (-2/+6)
+floorplan check, top                    FAIL      channel contents, ``_50875_`` (the fault of the
+                                                  check); the corrected check passes 7 of 7 on
+                                                  this database, run by hand afterwards
+scan shift, both levels                 PASS      as in release run 1
+flat timing                             FAIL      setup passes; hold -3.3 ps at SS
+                                                  (``u_carrier0/st_rdata[95]`` into the top's
+                                                  register) and -0.3 ps at FF
+MBIST, linked netlists and partition    PASS      all ten macros from four starts
+four-state, linked netlists             PASS
+IR at 1.2 x, partition                  PASS      VDD 0.421%, VSS 0.541% (limit 1%)
+IR at 1.2 x, top                        PASS      VDD 1.111%, VSS 1.013% (limit 2%); sums 1.53%
+                                                  and 1.55% (limit 3%)
+======================================  ========  ===============================================
+
+The partition is again byte for byte carrier run 13. The top's stages up to the clock
+tree read the same as top runs 32 and 33 (for example 7 overflow iterations, -25.4 ps and
++1.4 ps after the global route's repairs, as in top run 33), so the flow repeats at six
+threads.
+
 A first attempt at commit 5bcb73f was stopped after 26 minutes, in the partition's ECO
 stage, when top run 31 showed that its link fence broke the top (record ``top_link``).

@@ -23,7 +23,7 @@ top 6, new RTL, band 45%   placement        -425.1    -36.51      -8.3       53.
 carrier 6, prefix adders   placement        +22.2     0.00        +1.8       n/a       n/a    4,815
 top 7, engine selects      placement        -246.1    -15.81      -8.2       n/a       n/a    n/a
 top 8, engine stages       placement        -11.8     -0.02       -8.4       54.1%     n/a    43,633
-carrier 7, tree, 2,100 hold clock tree       -90.3     -0.84       +4.2       n/a       n/a    n/a
+carrier 7, tree and hold   clock tree       -90.3     -0.84       +4.2       n/a       n/a    n/a
 carrier 8, cloned gates    clock tree       +18.0     0.00        +9.3       n/a       n/a    n/a
 carrier 9, fill            global route     -1.3      -0.00       0.0        0         n/a    n/a
 carrier 10, SRAM pins      detailed route   n/a       n/a         n/a        0         stop   n/a
@@ -41,11 +41,11 @@ top 16, buffer gap 7 um    clock tree       -9.2      -0.01       +9.8       n/a
 top 18, blockages, fences  global place     n/a       n/a         n/a        n/a       n/a    n/a
 top 19, fences on edge     placement        n/a       n/a         n/a        n/a       n/a    n/a
 top 20, fences late        placement        +7.9      0.00        -8.3       n/a       n/a    n/a
-top 21, port logic in band placement        +7.9      0.00        -8.3       n/a       n/a    n/a
+top 21, port logic, band   placement        +7.9      0.00        -8.3       n/a       n/a    n/a
 top 22, IR trial, grid     sign-off, IR     n/a       n/a         n/a        0         0      n/a
 top 23, scan lockups       sign-off slack   -41.7     -0.32       -53.5      n/a       n/a    n/a
 top 24, integrated         sign-off         -4.9      -0.01       -21.6      0         0      6,124
-top 25, M7 over partitions detail route     n/a       n/a         n/a        0         2      n/a
+top 25, M7 on partitions   detail route     n/a       n/a         n/a        0         2      n/a
 top 26, run 25 and ECO     ECO (stopped)    n/a       n/a         n/a        0         1      n/a
 top 27, ECO margins        sign-off         -35.8     -0.07       +1.7       0         0      6,174
 top 28, hold keeps setup   sign-off slack   -35.8     -0.07       +1.7       0         0      n/a

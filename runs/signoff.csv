@@ -15,16 +15,16 @@ iqt_carrier,timed_endpoints,21660
 iqt_carrier,wire_length_um,130181
 iqt_top,bench_samples_per_cycle,4
 iqt_top,bench_update_latency_cycles,788
-iqt_top,cell_area_um2,6173.89
+iqt_top,cell_area_um2,6114.46
 iqt_top,core_area_um2,57500.6
 iqt_top,die_area_um2,58541.3
 iqt_top,excepted_endpoints,250
 iqt_top,exceptions,13
-iqt_top,hold_slack_ns,0.001652
+iqt_top,hold_slack_ns,-0.000331
 iqt_top,max_delays_ns,13
 iqt_top,period_ns,1
-iqt_top,power_mw,164.99
-iqt_top,setup_slack_ns,-0.035759
+iqt_top,power_mw,163.666
+iqt_top,setup_slack_ns,0.000724
 iqt_top,synth_cells,32409
 iqt_top,timed_endpoints,48859
-iqt_top,wire_length_um,360975
+iqt_top,wire_length_um,327559

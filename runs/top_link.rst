@@ -42,25 +42,25 @@ Changes
 Trials
 ------
 
-=======  ==================================================  ===========  ==============================
+=======  ==================================================  ===========  ================================
 Run      Change                                              Stage        Result
-=======  ==================================================  ===========  ==============================
+=======  ==================================================  ===========  ================================
 top 29   link registers fenced (266), M8 stack, M7 blocked   global       -59.1 ps after the tree at
          0.2 um across each side edge, for both routers      route        ``cor_valid`` (its gates still
                                                              (stopped)    160 um west); global route
-                                                                         still in overflow iterations
-                                                                         (66) after 40 minutes
+                                                                          still in overflow iterations
+                                                                          (66) after 40 minutes
 top 30   as 29, with the gates that the link's registers     clock tree   -13.5 ps after the tree, at the
          load (427 cells)                                    (stopped)    solver's ``part[41]``
 top 31   every fence with its private gates on both sides,   global       30 overflow iterations, no
          no edge blockage                                    route        overflow; -2,046 ps after the
-                                                                         repairs, on ``cor_taps``
+                                                                          repairs, on ``cor_taps``
 top 32   link region SUGGESTED; blockage across the edges    detailed     7 iterations; -18.1 ps after
          for the detailed router only                        route        the repairs (solver); one M6
-                                                                         short at (129.41, 62.34) um
+                                                                          short at (129.41, 62.34) um
 top 33   blockage a 0.6 um strip inside each side edge,      detailed     7 iterations; no violation after
          for both routers                                    route        the detailed route
-=======  ==================================================  ===========  ==============================
+=======  ==================================================  ===========  ================================
 
 In top run 31 the link's fence held only its 557 members on 14.7% of its area, while the
 12 um column west of it filled to 70.4% (40.8% in top run 27). The global router's detours
@@ -80,7 +80,7 @@ than a routing cell.
 Figure                             top run 27      top run 32      top run 33
 =================================  ==============  ==============  ==============
 ``cor_valid`` placed at x (um)     76.0            226.7           226.7
-inverter after ``in_q[3][4]`` (um) (7.5, 224.3)    (121.6, 58.9)   (121.6, 58.9)
+inverter behind ``in_q[3][4]``     (7.5, 224.3)    (121.6, 58.9)   (121.6, 58.9)
 M7 demand, global route            15,373          60,393          59,343
 wire length, global route (um)     437,789         404,034         403,986
 overflow iterations                15              7               7

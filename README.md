@@ -9,102 +9,94 @@ solves 64 image coefficients, checks the mirror pairs and the carrier edges agai
 other, and projects the response onto an 8-tap widely linear corrector for the front-end
 filter. Ten SRAMs in all, four samples per cycle.
 
-![Top level, top run 27](runs/pictures/iqt_top_layout.png)
+![Top level, release run 2](runs/pictures/iqt_top_layout.png)
 
-The picture is the routed top of top run 27 without its power grid (`make pictures`): the
-four partitions (dark) in a 2 x 2 array with 10 um channels, under the north band with the
-top's own logic coloured by unit and its two SRAMs (light grey). The clock tree is white,
-with its trunk down the vertical channel. The partition's own picture and the IR maps of
-both levels are in `runs/pictures`.
+The picture is the routed top of release run 2 without its power grid (`make pictures`):
+the four partitions (dark) in a 2 x 2 array with 10 um channels, under the north band with
+the top's own logic coloured by unit and its two SRAMs (light grey). The clock tree is
+white, with its trunk down the vertical channel. The partition's own picture and the IR
+maps of both levels are in `runs/pictures`.
 
 ## Status
 
 The design is **not signed off**. The partition is: `signoff run --record` gives
-`SIGNOFF PASS iqt_carrier` on carrier run 13. The top's run on top run 27 passes 27 checks
-and leaves two open, setup at SS (-35.8 ps on 9 endpoints from `cor_ready`) and data slew
-on 20 pins. Every open item stands in `signoff/pending` with its figure.
+`SIGNOFF PASS iqt_carrier` in both release runs. The top fails by 0.3 ps of hold at FF on
+two endpoints, and its sign-off verdict is FAIL only because the pending row for data
+slew, which now passes, was still in the list during the run. Every open item stands in
+`signoff/pending` with its figure.
 
-Figures come from the flow at commit b161de2 and the runs named in the table (carrier run
-13, top run 27); the run records are in `runs/`, with `runs/signoff.rst` for the sign-off
-runs and `runs/runs.rst` for the run table. Top run 27 took top run 24's detailed route
-through the ECO stage after the stage changed, and the own checks were run one by one on
-these databases. `make signoff` as one command has not yet been run from a clean checkout.
-Where a shared flow script changed in a way that leaves a finished stage's result as it
-was (a setting that only the other level reads, a branch the stage does not take), that
-stage's content stamp was written again by hand instead of rerunning it.
+The figures come from release run 2, a clean rebuild by `make -j2 signoff THREADS=6
+JOBS=8` from a fresh clone at commit ceca94c with an empty build folder (`runs/release.rst`,
+2 h 14 min). The partition's netlist and DEF there are byte for byte those of carrier run
+13. Release run 1 (commit 4891a5a) is the same rebuild before the last routing change, and
+its top failed on two shorts at the partition edges.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 4 samples per cycle | 4.000 | bench `test=virus` in the sign-off runs |
-| Update latency | within 1,500 cycles of window close | 788 cycles worst case | bench `test=virus` |
-| clk_core setup at SS, partition | 1.0 GHz, slack >= 0 | +11.1 ps, extracted, 5% OCV | sign-off, carrier run 13 |
-| Hold, partition | >= 0 in every mode and corner | +15.1 ps at FF | sign-off, carrier run 13 |
-| clk_core setup at SS, top | 1.0 GHz, slack >= 0 | -35.8 ps (9 endpoints, `cor_ready` to `u_corlink.cor_valid`) | sign-off, top run 27 |
-| Hold, top | >= 0 in every mode and corner | +1.7 ps at FF | sign-off, top run 27 |
-| Flat timing, both levels | slack >= 0 | setup -101.4 ps at SS (car3 input registers into `u_carrier3`); hold +1.7 ps at FF; shift passes | `make flat-timing`, top run 27 |
-| Clock-pin slew at TT | at most 60 ps | partition 37.3 ps, top 29.1 ps | sign-off, carrier run 13, top run 27 |
-| Skew at port registers | 50 ps | partition 21.4 ps, top 28.6 ps at SS | sign-off |
-| Data slew at SS | at most 320 ps | partition passes; top 401 ps on 20 repeater inputs | sign-off |
-| Partition size | about 25,000 placed instances | 31,115 cells and 1,388 taps (SUBBANDS = 8) | `scripts/slvt_share.py`, carrier run 13 |
-| Top's own size | about 16,000 placed instances (plan corrected to 44,000) | 40,314 cells and 4,410 taps | `scripts/slvt_share.py`, top run 27 |
-| Partition outline | rectangle 1.3:1 at 54%, 9,030 to 9,215 um2 | 9,120.7 um2, 1.293; 55.3% placed, 60.4% after hold repair | sign-off goals, `scripts/check_floorplan.py` |
-| Top outline | at most 60,300 um2 | 58,541 um2 | sign-off goals, top run 27 |
-| Channels | at most 12 um, only repeaters, clock buffers and input registers | 10.0 and 10.8 um; one statistics-read gate in the west margin | `scripts/check_floorplan.py`, top run 27 |
-| SRAM orientation | R0, MY, MX or R180 | R0 and MY | `scripts/check_floorplan.py` |
-| SLVT share | at most 25% per level | 0% at both levels | `scripts/slvt_share.py` |
-| Static IR drop, 1.2 x virus at FF | 3% per rail over both levels (2.0% top, 1.0% partition) | VDD 1.114% top + 0.421% partition = 1.54%; VSS 1.031% + 0.541% = 1.57% | `scripts/ir_report.py` |
-| Static IR drop, sign-off | 0.83% partition, 1.66% top (1.0 x virus) | partition 0.378% (VSS); top 0.931% (VDD) at `u_basis.u_macro` | sign-off |
-| Clock-buffer density | under 2 x the level's mean in any 10 um square | partition 5 against 5.20; top 18 against 9.13 | `scripts/clock_density.py` |
-| Scan shift on final netlists | every chain | partition 4 chains; top 5 chains (5,166, 5,166, 5,166, 5,152, 425) pass | `scripts/scan_shift/run.sh` |
-| MBIST on final netlists | all ten macros pass | all ten pass from four starts on the linked netlists | `scripts/netsim/run.sh` |
-| Four-state after reset | no control output unknown | 11 top and 28 partition control outputs known | `scripts/fourstate/run.sh` |
-| Gate-level simulation | every bench run | 20 of 20 at the top, pass in the partition | sign-off |
-| DRC and LVS | clean, no class of error beyond a stock block's | pass at both levels (DRC on the deck's sampled windows, markers only in rules that stock blocks break too); LVS passes at both | sign-off |
-| Function, coverage, mutants | sign-off bars | pass at both levels | sign-off |
+The commits after ceca94c change the top's flow in two places that release run 2 has not
+run: the M7 strips at the partition edges start from the partition's M6 obstruction (top
+run 34 routes with no violation and passes sign-off's routing check), and the ECO puts a
+delay buffer ahead of the two pins that missed hold. The floorplan check also follows a
+reset gate through hold buffers now; it passes 7 of 7 on release run 2's top, where the
+release run's own step had failed it.
+
+| Target | Specification | Measured (release run 2) |
+|---|---|---|
+| Throughput | 4 samples per cycle | 4.000 (bench `test=virus`) |
+| Update latency | within 1,500 cycles of window close | 788 cycles worst case |
+| clk_core setup at SS, partition | 1.0 GHz, slack >= 0 | +11.1 ps, extracted, 5% OCV |
+| Hold, partition | >= 0 in every mode and corner | +15.1 ps at FF |
+| clk_core setup at SS, top | 1.0 GHz, slack >= 0 | +0.7 ps |
+| Hold, top | >= 0 in every mode and corner | -0.3 ps at FF on 2 endpoints (open) |
+| Flat timing, both levels | slack >= 0 in every mode | setup passes; hold -3.3 ps at SS, -0.3 ps at FF (open) |
+| Clock-pin slew at TT | at most 60 ps | passes at both levels |
+| Skew at port registers | 50 ps | passes at both levels |
+| Data slew at SS | at most 320 ps | passes at both levels |
+| Routing, DRC and LVS | clean, no class of error beyond a stock block's | pass at both levels |
+| Partition size | about 25,000 placed instances | 31,115 cells and 1,388 taps (SUBBANDS = 8) |
+| Top's own size | about 16,000 placed instances (plan corrected to 44,000) | 40,134 cells and 4,410 taps |
+| Partition outline | rectangle 1.3:1 at 54%, 9,030 to 9,215 um2 | 9,120.7 um2, 1.293; 55.3% placed, 60.4% final (open) |
+| Top outline | at most 60,300 um2 | 58,541 um2 |
+| Channels | at most 12 um; only repeaters, clock buffers, input registers | 10.0 and 10.8 um; contents pass (corrected check) |
+| SRAM orientation | R0, MY, MX or R180 | R0 and MY |
+| SLVT share | at most 25% per level | 0% at both levels |
+| Static IR, 1.2 x virus at FF | 3% per rail over both levels (2.0% top, 1.0% partition) | VDD 1.111% + 0.421% = 1.53%; VSS 1.013% + 0.541% = 1.55% |
+| Static IR, sign-off at 1.0 x | 0.83% partition, 1.66% top | pass at both levels |
+| Clock-buffer density | under 2 x the level's mean in any 10 um square | partition 5 against 5.20; top 16 against 8.98 (open) |
+| Scan shift on final netlists | every chain | 4 partition chains; 5 top chains of 5,166, 5,166, 5,166, 5,152 and 425 |
+| MBIST on final netlists | all ten macros pass | pass from four starts on the linked netlists |
+| Four-state after reset | no control output unknown | pass |
+| Gate-level simulation, function, coverage, mutants | sign-off bars | pass at both levels |
+| Power, virus at FF | | 163.7 mW (estimate: typical-only SRAM views) |
 
 ## Closed and open
 
 Closed in this pass:
 
-- the partition signs off (carrier run 13): its clock leaves stand at their registers on a
-  lattice, clock-pin slew 37.3 ps, hold +15.1 ps, port skew 21.4 ps;
-- the partition's outline is fixed in the floorplan script at its frozen dimensions, and
-  both outline goals pass;
-- the partition's views carry the clock arrival at its port registers, and the top's tree
-  balances each partition pin on them: flat hold across the hierarchy passes in every
-  mode (+1.7 ps at FF, from -77.2 ps), and the top's port skew and clock slew pass;
-- the top keeps one copy of each partition's control registers a partition;
-- clock-domain crossings, equivalence and the RTL check pass at the top;
-- static IR at both levels and their sum, on both rails, after the partition's supply pins
-  were cut to the landings and M8 and M9 doubled (`runs/ir.rst`);
-- the ECO stage is back in the top's flow, and gate-level simulation passes;
-- the four-state run catches a partition whose `rst_n` is tied high;
-- the integration notes (`doc/integration.rst`) and a release-notes skeleton
-  (`doc/release.rst`), both with figures of carrier run 12 and top run 11 marked for the
-  release run, and a manifest of the hand-off files (`make handoff`).
+- setup on `cor_ready`: the link's registers and the gates private to them are placed
+  beside the link's pins after global placement (`runs/top_link.rst`);
+- data slew on the south row's repeaters: the global router's stack ends at M8 with no
+  capacity, so the partition crossings run over the partitions on M7;
+- the shorts at the partition edges: M7 is blocked in strips inside each side edge while
+  the routers run;
+- flat setup across the hierarchy: the carrier input fences hold the inverters behind
+  their registers (-101.4 ps before, passing now);
+- the clean rebuild by `make signoff` as one command, twice, with stage times in
+  `runs/release.rst`;
+- an independent review of the plan's closure changes (`doc/design_review.rst`, cases C1
+  to C8), and the integration notes refreshed from release run 1.
 
 Open, with figures in `signoff/pending`:
 
-- the top's setup at SS on the `cor_ready` path (-35.8 ps): sign-off counts the link's
-  650 ps budget from the port registers' clock arrival, the flow's constraints from the
-  ideal edge, so the flow's hold repair put buffers on `cor_ready`; the constraints must
-  count port budgets as sign-off does;
-- data slew on the repeaters at the south row's pins (401 ps against 320): the global
-  router takes no M7 over the partitions, so crossings go round them. A router stack to
-  M8 fixes the guides (`runs/top_route.rst`) but left two shorts at the partition edge,
-  and is not in the flow yet;
-- the top's clock-buffer density (18 against 9.13) over the statistics read;
-- one statistics-read gate in the west margin against the channel rule, and the partition's utilization
-  (60.4% after hold repair against 54% +6);
-- flat setup at SS, -101.4 ps from the top's car3 input registers into `u_carrier3`,
-  whose registers are clocked up to 118 ps earlier; sign-off times the partition through
-  its views and does not see it (`make flat-timing`, top run 27);
-- scan lockups were tried and left out, since the shift-hold miss was at a reset port,
-  not a chain entry (`runs/top_scan.rst`); two partition mutants stay as survivors that no
-  port shows (`runs/mutants.rst`);
-- release 1.0: the clean rebuild by `make signoff` as one command has not been run;
-- the top's own logic is 40,314 placed cells against the 16,000 first planned; the plan
-  gives the count by unit and corrects the estimate (`doc/plan.rst`, Size).
+- top hold at FF, -0.3 ps on two endpoints after the ECO's whole reroute; the ECO now
+  places a delay buffer ahead of each, not yet run through sign-off;
+- flat hold, -3.3 ps at SS on `u_carrier0/st_rdata[95]` into the top;
+- the top's clock-buffer density (16 against 8.98);
+- the partition's final utilization (60.4% against 54% +6);
+- the top's own logic at 40,134 placed cells against the 16,000 first planned; the plan
+  gives the count by unit and corrects the estimate (`doc/plan.rst`, Size);
+- scan lockups were tried and left out (`runs/top_scan.rst`); two partition mutants stay
+  as survivors that no port shows (`runs/mutants.rst`);
+- release 1.0 itself: `make handoff RELEASE=1` has not been run on a release run, since
+  neither release run signs off the top.
 
 ## Tools
 
