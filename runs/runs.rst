@@ -54,6 +54,9 @@ top 30, link gates         clock tree       -13.5     -0.02       +9.1       n/a
 top 31, private gates      global route     -2046.4   -24.34      +3.7       0         n/a    n/a
 top 32, suggested region   detailed route   -18.1     -0.06       +4.1       0         1      n/a
 top 33, edge strips        detailed route   -25.4     -0.08       +1.4       0         0      n/a
+release 1, top             sign-off         -1.4      -0.00       -6.4       0         2      6,115
+release 2, top             sign-off         +0.7      0.00        -0.3       0         0      6,114
+top 34, east-edge strips   routing check    n/a       n/a         n/a        0         0      n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -73,6 +76,11 @@ repair keeping 40 ps of setup, which changed nothing (record ``signoff``).
 Top runs 29 to 33 are trials of the link's placement and the partition edges (record
 ``top_link``), from the floorplan on the partition of carrier run 13, and give the flow's
 own figures at the last stage that they finished (top run 29 at the clock tree).
+The release runs (record ``release``) are clean rebuilds by ``make signoff`` of both
+levels; their partition rows would repeat carrier run 13 exactly and are left out. Top
+run 34 took top run 33's clock tree through the routing, ECO and finishing stages with the
+strips placed from the partition's obstruction, and sign-off ran only its routing check on
+it.
 Top run 23 reran the top from the scan stitching with the lockup latches (record
 ``top_scan``). Its row gives the flow's own final report, which reads the same as top run
 11's, and sign-off ran only its crossings, equiv and rtl checks on it.

@@ -159,3 +159,40 @@ power, virus at FF        164.9 mW          165.0 mW
 cell area                 6,124 um2         6,174 um2
 gate-level runs           8 of 20           20 of 20
 ========================  ================  ================  ================
+
+Release runs 1 and 2
+--------------------
+
+Both release runs are clean rebuilds by ``make signoff`` (record ``release``). The
+partition passes in both with carrier run 13's figures. The top's verdicts:
+
+::
+
+   release run 1: SIGNOFF FAIL iqt_top (not signed off): 25 passed; failed: routing; open: slack, electrical
+   release run 2: SIGNOFF FAIL iqt_top (not signed off): 26 passed; failed: electrical; open: slack
+
+In release run 2 every electrical item passes, and the check fails only on the pending
+row for data slew, which had nothing left under it and has since been removed. The slack
+class holds one miss:
+
+::
+
+   fail hold/func/FF: -0.000331 ns (at least 0), u_engine.u_solver.w_i_keep[19]$_DFFE_PP_/QN to u_engine.u_solver.his_word[61]$_DFFE_PP_/SI; 2 of 16068 endpoints miss, by 0.000515 ns in all
+
+The second endpoint is ``wd_in[47]`` of the history SRAM (-0.2 ps), whose hold carries the
+10% derate of a typical-only view. The ECO's own repair keeps 10 ps of hold on its
+extraction, but the whole reroute that follows moves each net's wires, and these two
+ended a few ps under their repaired slack. The ECO stage now puts a delay buffer ahead of
+each pin (top run 35, below).
+
+========================  ================  ================  ================  ================
+Figure                    top run 27        release run 1     release run 2     limit
+========================  ================  ================  ================  ================
+setup slack, SS           -35.8 ps          -1.4 ps           +0.7 ps           >= 0
+hold slack, all modes     +1.7 ps           -6.4 ps           -0.3 ps           >= 0
+data slew, SS             401.4 ps          327.3 ps          passes            320 ps
+router violations         0                 2 shorts          0                 0
+power, virus at FF        165.0 mW          163.7 mW          163.7 mW
+cell area                 6,174 um2         6,115 um2         6,114 um2
+wire length               360,975 um        327,870 um        327,559 um
+========================  ================  ================  ================  ================

@@ -86,3 +86,19 @@ wire length, global route (um)     437,789         404,034         403,986
 overflow iterations                15              7               7
 shorts after detailed route        0               1               0
 =================================  ==============  ==============  ==============
+
+Release runs and top run 34
+---------------------------
+
+Release run 1 (commit 4891a5a) still had the 0.2 um strips for the detailed router only.
+Its route kept the short at ``u_carrier3``, and sign-off's own router check found a second
+one at (118.326, 154.384) um: a via in the 1.08 um margin between ``u_carrier0``'s M6
+obstruction and its east edge, touching the obstruction's end. The flow's detailed router
+had not flagged it. Release run 2 (commit ceca94c), with the strips inside the edges, routes
+with no violation, and its sign-off passes routing, data slew and ``cor_ready``'s setup.
+
+The strips are now placed from the partition's M6 obstruction: from each side edge to
+0.6 um inside the obstruction, [117.726, 119.406] um at ``u_carrier0``'s east edge. Top
+run 34 took top run 33's clock tree through routing, ECO and finishing with them. Its
+detailed route and ECO reroute end with no violation, and sign-off's routing check passes
+(6 of 6, ``signoff run --only routing``). No M7 supply strap lies within the strips.
