@@ -60,7 +60,7 @@ if {[info exists eco_delay_loads]} {
     if {[llength $load] != 1} {
       error "eco: no pin $pin for delay cells"
     }
-    set box [[$block findInst [get_full_name [get_cells -of_objects $load]]] getBBox]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
     set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
     for {set i 0} {$i < $count} {incr i} {
       set name eco_delay[incr delay_cells]
