@@ -473,3 +473,28 @@ Not checked in top run 22
 * The views of the top (``make views-top``) were not written again.
 * The partition was not run again. Its abstract changed in its supply pins only, and its
   views rule now calls ``supply_pieces.py``.
+
+Release run 2
+-------------
+
+The IR report on release run 2's final databases, with sign-off's own power tables, reads
+1.111% (8.55 mV) on VDD and 1.013% (7.80 mV) on VSS at the top, and 0.421% and 0.541% in
+the partition, at 1.2 times the virus activity and FF. The sums over both levels are 1.53%
+and 1.55% against 3%. The top's worst VDD point is the basis SRAM's M4 supply pins, where
+the 3 mW over the SRAM's footprint is drawn; on VSS it is a clock buffer beside the SRAMs
+at the north edge. The maps (``--maps 2``, then ``scripts/ir_map.py``, VDD left, VSS right,
+0 to 10 mV) and the worst drop by layer:
+
+========  ======================  ======================
+Layer     VDD, worst (mV)         VSS, worst (mV)
+========  ======================  ======================
+M9        5.76 at (168, 230)      4.57 at (226, 238)
+M8        5.77 at (168, 230)      4.57 at (232, 238)
+M7        5.93 at (168, 234)      4.60 at (226, 238)
+M6        6.58 at (158, 234)      4.72 at (222, 238)
+M5        7.95 at (158, 242)      5.59 at (216, 242)
+M4        8.55 at (156, 200)      5.65 at (216, 242)
+M1        8.04 at (186, 242)      7.80 at (144, 242)
+========  ======================  ======================
+
+.. image:: pictures/iqt_top_ir_release2.png
