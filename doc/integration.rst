@@ -288,25 +288,18 @@ both macros must not be used, since they OR each write into the old word.
 Open items
 ----------
 
-The block is not signed off. These items are open in release run 1:
+The block is not signed off. Release run 2, the same rebuild at a later commit, repeats
+release run 1's figures above except for the top's routing and timing, and these items
+are open in it:
 
-* The top's sign-off fails on routing, with two M6 shorts against the partitions'
-  obstructions (``u_carrier0`` with net4420 at (118.326, 154.384) um and ``u_carrier3``
-  with net6858 at (129.525, 62.352) um).
-* The top's slack check is open. Setup is -1.4 ps at SS in func and bist, on one endpoint
-  of the statistics read. Hold is -6.4 ps at FF on 44 endpoints into the history SRAM's
-  write data (0.11 ns in all) and -3.1 ps at SS on ``st_rdata[95]`` from ``u_carrier0``.
-  Hold at TT misses by 1.6 ps on one scan input in the solver.
-* The top's electrical check is open on one pin, with a data slew of 327.3 ps against
-  320 ps at SS.
-* Flat timing over both levels fails with setup -1.4 ps and hold -17.4 ps at SS (the
-  same ``st_rdata[95]`` path), and hold -6.4 ps at FF.
+* The top's hold at FF misses by 0.3 ps on two endpoints, a scan input in the solver
+  (``his_word[61]``) and ``wd_in[47]`` of the history SRAM. Setup is +0.7 ps, and
+  routing, data slew and every other timing item pass.
+* Flat timing over both levels passes setup and misses hold by 3.3 ps at SS (``st_rdata[95]``
+  from ``u_carrier0`` into the top) and 0.3 ps at FF.
 * The top's worst 10 um square at (66.1, 202.1) um holds 16 clock buffers and inverters
   against a limit of 8.98.
 * The partition's utilization is 60.4% against the floorplan check's 54% (+6).
-* The top's floorplan check failed its channel contents on one reset gate (``_50875_``,
-  AND2x2 at (8.7, 30.8) um) that stands behind hold buffers. The fault was in the check,
-  which was corrected afterwards.
 * The top's own logic is 40,134 placed cells (taps, fill and decap aside) against 16,000
   planned (the design plan, section Size). Sign-off's size check passes it at 30,947
   logic cells against its limit of 48,000.
