@@ -151,5 +151,15 @@ tree read the same as top runs 32 and 33 (for example 7 overflow iterations, -25
 +1.4 ps after the global route's repairs, as in top run 33), so the flow repeats at six
 threads.
 
+``make handoff`` then ran in release run 2's checkout on its build, in 1 min 22 s, and
+wrote all 40 files of both levels: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one
+SDC per mode, the grid script and the sign-off and timing reports, with the manifest::
+
+   MANIFEST PASS 40 files of build/handoff at commit ceca94ce86c7 (not clean, 1 changed or untracked files)
+
+The changed file is ``runs/signoff.csv``, which the release run's ``signoff run --record``
+wrote. ``make handoff RELEASE=1`` refuses such a tree, and was not run, since the top is
+not signed off.
+
 A first attempt at commit 5bcb73f was stopped after 26 minutes, in the partition's ECO
 stage, when top run 31 showed that its link fence broke the top (record ``top_link``).
