@@ -101,9 +101,8 @@ What is open
 
 Each item stands in the sign-off pending list with its figure.
 
-* the top's hold at FF, -0.3 ps on two endpoints after the ECO's whole reroute; the ECO
-  stage at the current commit puts a delay buffer ahead of each, and has not been through
-  a release run;
+* the top's hold at FF, -0.3 ps on two endpoints after the ECO's whole reroute, which
+  moves every net after the ECO's own repair;
 * flat hold across the hierarchy, -3.3 ps at SS from ``u_carrier0/st_rdata[95]``;
 * the top's clock-buffer density (criterion 3);
 * the partition's final utilization, 60.4% against 54% +6;

@@ -52,11 +52,7 @@ set eco_repair_design 1
 # Shift mode times the reset ports into their synchronizers with no input delay, and the
 # flow repairs func only, where both resets are asynchronous. Sign-off of top run 24 read
 # shift hold -21.6 ps at FF there, so each first stage gets four buffers ahead of it.
-# The ECO's whole reroute moves hold by a few ps after its own repair has run, and sign-off
-# of release run 2 read -0.3 ps at FF on a solver scan input and on one write-data pin of
-# the history SRAM (10% SRAM derate), so each gets one buffer.
-set eco_delay_loads {{u_rstsync_core.stage1$_DFF_P_/D} 4 {u_rstsync_cfg.stage1$_DFF_P_/D} 4
-  {u_engine.u_solver.his_word[61]$_DFFE_PP_/SI} 1 {u_history.u_macro/wd_in[47]} 1}
+set eco_delay_loads {{u_rstsync_core.stage1$_DFF_P_/D} 4 {u_rstsync_cfg.stage1$_DFF_P_/D} 4}
 set eco_delay_cell BUFx2_ASAP7_75t_R
 
 # CLOCK TREE

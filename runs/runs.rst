@@ -57,6 +57,7 @@ top 33, edge strips        detailed route   -25.4     -0.08       +1.4       0  
 release 1, top             sign-off         -1.4      -0.00       -6.4       0         2      6,115
 release 2, top             sign-off         +0.7      0.00        -0.3       0         0      6,114
 top 34, east-edge strips   routing check    n/a       n/a         n/a        0         0      n/a
+top 35, two delay cells    sign-off         -4.2      -0.01       -2.3       0         0      n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -80,7 +81,8 @@ The release runs (record ``release``) are clean rebuilds by ``make signoff`` of 
 levels; their partition rows would repeat carrier run 13 exactly and are left out. Top
 run 34 took top run 33's clock tree through the routing, ECO and finishing stages with the
 strips placed from the partition's obstruction, and sign-off ran only its routing check on
-it.
+it. Top run 35 took release run 2's route through the ECO stage with two delay cells
+(record ``signoff``, section Release runs 1 and 2).
 Top run 23 reran the top from the scan stitching with the lockup latches (record
 ``top_scan``). Its row gives the flow's own final report, which reads the same as top run
 11's, and sign-off ran only its crossings, equiv and rtl checks on it.

@@ -182,17 +182,34 @@ class holds one miss:
 The second endpoint is ``wd_in[47]`` of the history SRAM (-0.2 ps), whose hold carries the
 10% derate of a typical-only view. The ECO's own repair keeps 10 ps of hold on its
 extraction, but the whole reroute that follows moves each net's wires, and these two
-ended a few ps under their repaired slack. The ECO stage now puts a delay buffer ahead of
-each pin (top run 35, below).
+ended a few ps under their repaired slack.
 
-========================  ================  ================  ================  ================
-Figure                    top run 27        release run 1     release run 2     limit
-========================  ================  ================  ================  ================
-setup slack, SS           -35.8 ps          -1.4 ps           +0.7 ps           >= 0
-hold slack, all modes     +1.7 ps           -6.4 ps           -0.3 ps           >= 0
-data slew, SS             401.4 ps          327.3 ps          passes            320 ps
-router violations         0                 2 shorts          0                 0
-power, virus at FF        165.0 mW          163.7 mW          163.7 mW
-cell area                 6,174 um2         6,115 um2         6,114 um2
-wire length               360,975 um        327,870 um        327,559 um
-========================  ================  ================  ================  ================
+Top run 35 took release run 2's route through the ECO stage with one delay buffer ahead of
+each of the two pins, with the strips of the current commit in the ECO's reroute. Those
+two pins passed, but the whole reroute moved other paths by a few ps the other way:
+
+::
+
+   fail setup/func/SS: -0.004235 ns (at least 0), u_engine.u_project.front_a[10]$_DFF_P_/QN to u_engine.u_project.rows[95]$_DFF_P_/D; 3 of 16088 endpoints miss
+   fail hold/func/FF: -0.00225 ns (at least 0), u_engine.u_solver.his_word[41]$_DFFE_PP_/QN to u_history.u_macro/wd_in[41]; 9 of 16068 endpoints miss
+   fail slew/func/SS: 1 pins over; worst _48185_/A 0.329 ns (at most 0.32)
+
+Naming pins does not close this class, so the two delay buffers were taken out of the
+settings again. The cause is the order in the ECO stage: it repairs on the extraction of
+the old route and then routes the whole top again, which moves every net. The stage needs
+a second pass that extracts the new route and repairs what moved, within the same
+session, with an incremental route for the few cells that it adds; the hold of the
+history SRAM's write data, which carries the 10% derate, is where most of the misses
+gather.
+
+========================  ==============  ==============  ==============  ==============  ==============
+Figure                    top run 27      release run 1   release run 2   top run 35      limit
+========================  ==============  ==============  ==============  ==============  ==============
+setup slack, SS           -35.8 ps        -1.4 ps         +0.7 ps         -4.2 ps         >= 0
+hold slack, all modes     +1.7 ps         -6.4 ps         -0.3 ps         -2.3 ps         >= 0
+data slew, SS             401.4 ps        327.3 ps        passes          329.0 ps        320 ps
+router violations         0               2 shorts        0               0               0
+power, virus at FF        165.0 mW        163.7 mW        163.7 mW
+cell area                 6,174 um2       6,115 um2       6,114 um2
+wire length               360,975 um      327,870 um      327,559 um
+========================  ==============  ==============  ==============  ==============  ==============

@@ -31,12 +31,14 @@ JOBS=8` from a fresh clone at commit ceca94c with an empty build folder (`runs/r
 13. Release run 1 (commit 4891a5a) is the same rebuild before the last routing change, and
 its top failed on two shorts at the partition edges.
 
-The commits after ceca94c change the top's flow in two places that release run 2 has not
+The commits after ceca94c change the top's flow in one place that release run 2 has not
 run: the M7 strips at the partition edges start from the partition's M6 obstruction (top
-run 34 routes with no violation and passes sign-off's routing check), and the ECO puts a
-delay buffer ahead of the two pins that missed hold. The floorplan check also follows a
-reset gate through hold buffers now; it passes 7 of 7 on release run 2's top, where the
-release run's own step had failed it.
+run 34 routes with no violation and passes sign-off's routing check). The floorplan check
+also follows a reset gate through hold buffers now; it passes 7 of 7 on release run 2's
+top, where the release run's own step had failed it. A delay buffer ahead of each of the
+two pins that missed hold fixed them in top run 35, but the ECO's whole reroute then moved
+other paths a few ps the other way (setup -4.2 ps, hold -2.3 ps), so it was taken out
+again (`runs/signoff.rst`).
 
 | Target | Specification | Measured (release run 2) |
 |---|---|---|
@@ -86,8 +88,8 @@ Closed in this pass:
 
 Open, with figures in `signoff/pending`:
 
-- top hold at FF, -0.3 ps on two endpoints after the ECO's whole reroute; the ECO now
-  places a delay buffer ahead of each, not yet run through sign-off;
+- top hold at FF, -0.3 ps on two endpoints after the ECO's whole reroute, which moves
+  every net after the ECO's repair; the stage needs a second repair on the new route;
 - flat hold, -3.3 ps at SS on `u_carrier0/st_rdata[95]` into the top;
 - the top's clock-buffer density (16 against 8.98);
 - the partition's final utilization (60.4% against 54% +6);
