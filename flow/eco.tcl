@@ -33,11 +33,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # PARTITION VIEW
-# As in the global-route stage, the partition's output arcs are taken at a larger early
-# derate, since its view holds only their late delay.
-if {[info exists partition_early_derate]} {
-  set_timing_derate -early $partition_early_derate -cell_delay [get_cells -filter "ref_name == $partition_master"]
-}
+source $::env(FLOW_DIR)/partition_view.tcl
 
 set ff [sta::find_scene ff]
 set ss [sta::find_scene ss]

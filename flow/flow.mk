@@ -93,7 +93,7 @@ $(CARRIER)/3_2_scan.odb: $(CARRIER)/3_2_scan.hash
 	--record $(CARRIER)/scan_chains.json > $(CARRIER)/logs/3_2_scan.log 2>&1
 
 $(CARRIER)/3_place.hash: $(CARRIER)/3_2_scan.odb flow-force
-	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/place_detail.tcl $(FLOW)/picture.tcl $(FLOW)/picture.py $(FLOW)/libs.tcl \
+	@$(STAMP) $@ $< constraints/iqt_carrier.sdc $(FLOW)/place_detail.tcl $(FLOW)/partition_view.tcl $(FLOW)/picture.tcl $(FLOW)/picture.py $(FLOW)/libs.tcl \
 	$(FLOW)/settings_carrier.tcl
 
 $(CARRIER)/3_place.odb: $(CARRIER)/3_place.hash
@@ -117,7 +117,7 @@ $(TOP)/3_2_scan.odb: $(TOP)/3_2_scan.hash
 	--partition-record $(CARRIER)/scan_chains.json --record $(TOP)/scan_chains.json > $(TOP)/logs/3_2_scan.log 2>&1
 
 $(TOP)/3_place.hash: $(TOP)/3_2_scan.odb flow-force
-	@$(STAMP) $@ $< constraints/iqt_top.sdc $(FLOW)/place_detail.tcl $(FLOW)/picture.tcl $(FLOW)/picture.py $(FLOW)/libs.tcl \
+	@$(STAMP) $@ $< constraints/iqt_top.sdc $(FLOW)/place_detail.tcl $(FLOW)/partition_view.tcl $(FLOW)/picture.tcl $(FLOW)/picture.py $(FLOW)/libs.tcl \
 	$(FLOW)/settings_top.tcl
 
 $(TOP)/3_place.odb: $(TOP)/3_place.hash
@@ -173,7 +173,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 # The same stages serve both levels from the clock tree on.
 define route_stages
 $(1)/5_1_grt.hash: $(1)/4_cts.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/global_route.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/global_route.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_1_grt.odb: $(1)/5_1_grt.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/global_route.tcl > $(1)/logs/5_1_grt.log 2>&1
@@ -185,14 +185,14 @@ $(1)/5_2_route.odb: $(1)/5_2_route.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/detail_route.tcl > $(1)/logs/5_2_route.log 2>&1
 
 $(1)/5_3_eco.hash: $(1)/5_2_route.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/eco.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/eco.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_3_eco.odb: $(1)/5_3_eco.hash
 	$(4) STAGE=5_2_route $$(OPENROAD) -exit $$(FLOW)/extract.tcl > $(1)/logs/5_3_extract.log 2>&1
 	$(4) $$(OPENROAD) -exit $$(FLOW)/eco.tcl > $(1)/logs/5_3_eco.log 2>&1
 
 $(1)/5_4_swap.hash: $(1)/5_3_eco.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/vt_swap.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/vt_swap.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_4_swap.odb: $(1)/5_4_swap.hash
 	$(4) STAGE=5_3_eco $$(OPENROAD) -exit $$(FLOW)/extract.tcl > $(1)/logs/5_4_extract.log 2>&1

@@ -13,13 +13,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # PARTITION VIEW
-# The partition's timing view gives each output arc one delay, from its late path, so the
-# top read hold from a partition output about 14 ps better than flat timing of both
-# netlists did. The repairs here take those arcs at a larger early derate; sign-off and
-# the views read the committed constraints alone.
-if {[info exists partition_early_derate]} {
-  set_timing_derate -early $partition_early_derate -cell_delay [get_cells -filter "ref_name == $partition_master"]
-}
+source $::env(FLOW_DIR)/partition_view.tcl
 
 # GLOBAL ROUTE
 set route_top_layer $max_signal_layer

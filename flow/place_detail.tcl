@@ -7,6 +7,7 @@ read_db $level_dir/3_2_scan.odb
 source $::env(FLOW_DIR)/libs.tcl
 set flow_test_free 1
 read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/partition_view.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set_dont_use $dont_use_cells

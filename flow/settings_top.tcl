@@ -43,6 +43,10 @@ set route_hold_parasitics placement
 # sign-off of the top read +11.0 ps through the partition's view: the view's single arc
 # delay is the late one. Taken at 0.90 early instead of 0.95, the view gave -3.5 ps.
 set partition_early_derate 0.90
+# The long configuration paths behind a partition input hold about 400 ps of logic and
+# 160 ps of clock tree against a scalar setup of 256 ps, so flat timing adds about
+# 0.05 x 560 = 28 ps, or 11% of the check.
+set partition_check_derate 1.12
 # With cells added, the ECO stage routes the whole top again (about 40 minutes), since
 # the detailed router did not keep its old wires around new guides.
 set eco_repair 1

@@ -12,9 +12,7 @@ set flow_test_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-if {[info exists partition_early_derate]} {
-  set_timing_derate -early $partition_early_derate -cell_delay [get_cells -filter "ref_name == $partition_master"]
-}
+source $::env(FLOW_DIR)/partition_view.tcl
 
 # THRESHOLD SWAPS
 # The whole reroute of the ECO stage still moves a few paths by some ps. The kit's R and
