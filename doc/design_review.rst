@@ -301,11 +301,13 @@ case.
        7,656 um2 of core less the SRAMs. If the channel between the pin edges is under
        10 um, both SRAM leaves fit in one square, and six buffers need 230.
      - medium
-     - None yet. The bound must count the SRAM leaves, either by placing each in the
-       lattice cell of its pin or by stating the least buffer count that the rule then
-       needs.
+     - The plan (Clock) now states the least buffer count that the rule needs with an
+       SRAM leaf in a lattice square (192, and 230 with both SRAM leaves in one square).
+       The tree has 199, so the rule holds only while the two SRAM leaves stand in
+       different squares, which is left to the check on the final placement.
      - Clock-density script (``scripts/clock_density.py``) on the partition's final
-       placement: 5 in the worst square against 5.20 with 199 buffers (carrier run 13).
+       placement: 5 in the worst square against 5.20 with 199 buffers (carrier run 13,
+       release run 4).
        The trial with 12 sinks a buffer stopped because the leaves alone put 5 in a
        square against 4.91, which the lattice alone cannot do
    * - C2
@@ -396,13 +398,14 @@ case.
        the 204 ps from the port to ``cor_valid``'s D pin (SS, placement parasitics on the
        routed database, read for this review). The path still meets setup there.
      - medium
-     - None yet. The region's members must be traced again after global placement,
-       before they are moved, so that buffers placed on their private nets move with
-       them.
+     - Fixed. After global placement each fence and the link's region take the buffers
+       and inverters whose nets reach only their members, partition pins and ports
+       within 20 um (plan, Floorplan). The same class had failed flat timing in release
+       run 3: ``place4411`` on the output of the carrier input register ``in_q[3][3]``
+       stood in the north-west corner, 306 um from ``u_carrier3``'s pin (setup -41.0 ps
+       at SS).
      - Top sign-off timing at SS on ``cor_ready`` to ``u_corlink.cor_valid``, with the
-       link's 650 ps port budget. The same class failed flat timing in release run 3:
-       ``place4411`` on the output of the carrier input register ``in_q[3][3]`` stood in
-       the north-west corner, 306 um from ``u_carrier3``'s pin (setup -41.0 ps at SS)
+       link's 650 ps port budget, and flat timing of release run 4
 
 We found these cases sound:
 

@@ -8,9 +8,11 @@ is configured over AXI4-Lite on its north edge and is tested through the TAP and
 scan ports on its south edge. These notes list what the SoC must provide around it and
 what it can rely on. Ports, registers and protocols are in the interface specification.
 
-Figures come from release run 1, a clean rebuild by ``make signoff`` from an empty build
-folder at commit 4891a5a. In that run the partition passes its sign-off and the top does
-not, so the block is not signed off (see Open items).
+Figures come from release run 4, a clean rebuild by ``make signoff`` from an empty build
+folder at commit a3090b4, where both levels pass sign-off. Figures that name release
+run 1 (commit 4891a5a) were not measured again, and release run 4 did not change the
+structures they describe (clock tree, scan chains, MBIST). The block is not signed off as
+a whole, because the top's clock-buffer density check fails (see Open items).
 
 Supply and bumps
 ----------------
@@ -32,36 +34,36 @@ grid         M9 and M8 straps of 2.0 um at 12.5 um under the bumps, M7 at 5.376 
              stitched down onto the partitions' M6 straps
 ===========  ===========================================================================
 
-The bump positions are the ones the top's sign-off run of release run 1 used as feed
+The bump positions are the ones the top's sign-off run of release run 4 used as feed
 points. The SoC's bump map must place a bump of the same net at each of these centres,
 because the grid has no other entry.
 
-The block draws 163.7 mW at FF on the virus workload in the top's sign-off run of release
-run 1, and the IR report scales this to 196.1 mW at 1.2 times the dynamic power. 137.9 mW
-of it is in the macros. Each partition counts with the 31.56 mW of its own sign-off run,
-and the SRAMs' power rests on their typical views and the 3 mW a macro of the sign-off
-configuration, so the figure is an estimate.
+The block draws 161.7 mW at FF on the virus workload in the top's sign-off run of release
+run 4, and the IR report scales this to 193.7 mW at 1.2 times the dynamic power. Each
+partition counts with the 31.19 mW of its own sign-off run, and the SRAMs' power rests on
+their typical views and the 3 mW a macro of the sign-off configuration, so the figure is
+an estimate.
 
-Static drop in release run 1 is given below for each level and rail at FF (0.77 V).
+Static drop in release run 4 is given below for each level and rail at FF (0.77 V).
 Sign-off runs at the virus activity (1.0 x) and the IR report at 1.2 times it, where the 3%
 budget is shared as 2.0% in the top and 1.0% in each partition. Every figure passes.
 
 =======  ====  ======  ==================  =====  =========================================
 Level    Rail  Run     Drop                Limit  Location
 =======  ====  ======  ==================  =====  =========================================
-top      VDD   1.0 x   0.928% (7.15 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
-top      VDD   1.2 x   1.111% (8.55 mV)    2.0%   (156.39, 222.05) um, M4 pins of
+top      VDD   1.0 x   0.927% (7.14 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
+top      VDD   1.2 x   1.109% (8.54 mV)    2.0%   (156.39, 222.05) um, M4 pins of
                                                   ``u_basis.u_macro``
-top      VSS   1.0 x   0.844% (6.50 mV)    1.66%  (145.48, 242.46) um, clock buffer
-                                                  ``clk_core_sram480``
-top      VSS   1.2 x   1.013% (7.80 mV)    2.0%   (145.48, 242.46) um on M1, the same buffer
+top      VSS   1.0 x   0.851% (6.55 mV)    1.66%  (188.03, 242.46) um, clock buffer
+                                                  ``clk_core_sram0``
+top      VSS   1.2 x   1.020% (7.85 mV)    2.0%   (188.03, 242.46) um on M1, the same buffer
 carrier  VDD   1.0 x   0.348% (2.68 mV)    0.83%  (27.16, 44.01) um, clk_core tree buffer
                                                   ``clkbuf_2_1_0_clk_core``
-carrier  VDD   1.2 x   0.421% (3.24 mV)    1.0%   (27.16, 44.01) um on M1, the same buffer
-carrier  VSS   1.0 x   0.378% (2.91 mV)    0.83%  (14.31, 60.48) um, clk_core leaf buffer
-                                                  ``clkbuf_leaf_9_clk_core``
-carrier  VSS   1.2 x   0.541% (4.16 mV)    1.0%   (32.48, 13.50) um on M1, hold buffer
-                                                  ``hold4255``
+carrier  VDD   1.2 x   0.420% (3.24 mV)    1.0%   (27.16, 44.01) um on M1, the same buffer
+carrier  VSS   1.0 x   0.350% (2.69 mV)    0.83%  (91.26, 30.24) um, placement buffer
+                                                  ``place1839``
+carrier  VSS   1.2 x   0.538% (4.15 mV)    1.0%   (32.51, 13.50) um on M1, clk_core leaf buffer
+                                                  ``clkbuf_leaf_43_clk_core``
 =======  ====  ======  ==================  =====  =========================================
 
 Physical
@@ -136,9 +138,18 @@ tck        87          267.6 ps (255.1 to 274.0)  205.7 ps (197.1 to 210.6)  169
 =========  ==========  =========================  =========================  =========================
 
 clk_cfg's registers are clocked 19.9 ps before clk_core's mean at SS and 15.4 ps before it
-at FF. The port registers lie within 41.5 ps of their clock's mean at SS on clk_core (236
-registers), 8.0 ps on clk_cfg and 12.6 ps on tck, against sign-off's limit of 50 ps on
-clk_core.
+at FF. In release run 4, whose tree has the same structure, sign-off's clocks check puts
+the port registers, from which the budgets count, at these means in the func mode:
+
+=========  ==============  ========  ========  ========  ===============================
+Clock      Port registers  SS        TT        FF        Worst against the mean, SS
+=========  ==============  ========  ========  ========  ===============================
+clk_core   236             418.2 ps  310.1 ps  248.4 ps  31.7 ps (``in_valid[3]``)
+clk_cfg    110             402.4 ps  296.5 ps  234.6 ps  11.1 ps
+tck        22              266.5 ps  204.3 ps  168.2 ps  9.0 ps
+=========  ==============  ========  ========  ========  ===============================
+
+Sign-off's limit is 50 ps on clk_core, and the worst figure over all modes is 33.3 ps (shift).
 
 The partitions hang on the same clk_core tree. Sign-off does not report their clock pins.
 The flow's clock-tree stage of release run 1, on estimated parasitics, puts the four pins
@@ -288,20 +299,17 @@ both macros must not be used, since they OR each write into the old word.
 Open items
 ----------
 
-The block is not signed off. Release run 3, the same rebuild at commit 3de616f, signs off
-the partition and repeats release run 1's figures above except for the ones below and the
-top's timing, which now passes every item (setup +4.0 ps at SS, hold +7.2 ps at FF).
-These items are open in it:
+Both levels pass sign-off in release run 4, and flat timing over both netlists passes in
+every mode (setup +10.6 ps, hold +3.9 ps). The block is not signed off as a whole, and
+these items are open:
 
-* The top's data slew is 334 ps against 320 on three pins at SS and 327 ps on ten
-  scan-enable pins of the statistics read's clock gates at FF. The flow's fix passes in
-  top run 40, on release run 3's route, where both levels sign off.
-* Flat timing over both levels passes hold (+5.3 ps) and misses setup by 41.0 ps at SS
-  from the top's ``in_q[3][3]`` register into ``u_carrier3``, through a buffer that stands
-  306 um from the partition's pin.
 * The top's worst 10 um square at (30.1, 206.1) um holds 15 clock buffers and inverters
   against a limit of 9.09.
-* The top's own logic is 39,542 placed cells (taps, fill and decap aside) against 16,000
+* The top's hold margin is +3.9 ps at FF, and at SS the partitions' port registers
+  capture 44 to 140 ps before the top registers that launch into them (flat timing of
+  release run 4), since the routed tree runs the band later and the partition pins
+  earlier than the tree stage's estimate.
+* The top's own logic is 39,475 placed cells (taps, fill and decap aside) against 16,000
   planned (the design plan, section Size). Sign-off's size check passes it at 30,947
   logic cells against its limit of 48,000.
 * The SRAM views are typical only, so every timing, power and drop figure that rests on

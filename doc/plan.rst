@@ -738,7 +738,10 @@ Top
   carrier input registers and the link's region are set afterwards. Each fence or region
   therefore also names the gates private to its registers (those that only its registers
   load, and the inverters and buffers that only they drive), since these would otherwise
-  stay where global placement left them in the band. The link's region only places its
+  stay where global placement left them in the band. Timing-driven global placement adds
+  buffers of its own, which no list made before it can name, so after it each fence also
+  takes the buffers and inverters whose nets reach only its members, partition pins and
+  ports within 20 um of it. The link's region only places its
   cells and is then dropped, because a fence is exclusive and would push the band's other
   cells out of the east end.
 * The top's signals route on M2 to M7. Its global router works with a stack ending at M8
@@ -771,7 +774,13 @@ than 12 registers is cloned (ICGx8DC copies), and each copy stands at the centre
 group. The ungated registers are grouped by the cell of a 5.6 x 5.67 um lattice, and each
 group gets one leaf buffer (BUFx4 to BUFx24 by load), fixed within four sites of its cell
 centre, so a 10 um square holds at most 2 x 2 leaves whatever the registers' density.
-Each SRAM clock pin has a leaf of its own. The tree builder then balances the leaves and
+Each SRAM clock pin has a leaf of its own. An SRAM leaf can share a 10 um square with four
+lattice leaves, so the density rule then holds only while twice the mean reaches 5, with
+at least 192 clock buffers and inverters over the 7,656 um2 of core outside the SRAMs. The
+two SRAM clock pins stand 10.2 um apart across the channel between the pin edges, so
+their leaves can still meet in one square, where six buffers need at least 230. The tree
+has 199 (release run 4), so the rule holds only while the two SRAM leaves stand in
+different squares, and the density check is read on the final placement. The tree builder then balances the leaves and
 gates, eight a buffer within 20 um, and only its upper-level buffers are moved apart for
 the density rule (twice the level's mean). The registers over the FFT delay line are
 about 5.6 times the mean density, which is why the leaves follow the lattice and not the

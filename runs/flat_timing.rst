@@ -107,8 +107,8 @@ placed netlists and their SPEFs                    setup and hold slack only (-2
 partition SPEF missing                             ``partition SPEF .../no_such.spef not found``            1
 partition's SPEF given as the top's                ``... is no SPEF of iqt_top``                            1
 partition SPEF without 25 nets                     ``100 unannotated drivers``, then slack                  1
-one clock gate cut from ``clk_core``               ``828 unconstrained endpoints``, ``384 register clock    1
-(netlist and SPEF written from the cut database)   pins that no clock reaches``, then slack
+one clock gate cut from ``clk_core``               ``828 unconstrained endpoints``, 384 register clock      1
+(netlist and SPEF written from the cut database)   pins that no clock reaches, then slack  
 cut netlist with the uncut SPEF                    STA-1651, the gate's ``CLK`` is not on ``clk_core``     1
 ``sta`` not on ``PATH``                            ``sta is not on PATH``                                   1
 ``--timeout 5``                                    ``timed out after 5 s`` in all six sessions             1
@@ -142,10 +142,10 @@ every path end out before it asks for any arrival.
 Not checked
 -----------
 
-* No PASS was seen on real data, because the top has no clock tree. The runner's pass
-  branch ran only on the placed logs with the slack signs turned positive.
-* Final netlists with fill and decap, and SPEF from the platform's extraction rules
-  (coupling capacitance, name map), have not been read. The option for sign-off's
-  ``parasitics/{CORNER}.spef`` has not been tried, since no whole sign-off run exists.
+* When this record was written no PASS had been seen on real data, because the top had no
+  clock tree. The first PASS on final netlists and SPEF came in top run 41 and release
+  run 4 (records ``signoff`` and ``release``), and every release run has read the final
+  netlists with fill and decap and the flow's SPEF.
+* The option for sign-off's ``parasitics/{CORNER}.spef`` has not been tried.
 * The TT corner is not run.
 * The stitching of parasitics across the partition pins was checked on one net only.

@@ -242,6 +242,91 @@ flat timing (the 44 fF route ends in a slow edge at the pin) was not traced.
 The top's tree differs slightly from release run 2's (891 clock cells against 881), and
 its worst square moved to (30.1, 206.1) um.
 
+Release run 4 (commit a3090b4)
+------------------------------
+
+Release run 4 adds the fence buffers of global placement and the derate on the
+partition's input checks in the top's repairs (record ``signoff``, section Top run 41),
+and is the first clean rebuild with the ECO's slew margin and the slew driver swaps (top
+run 40). It started at 09:58:04 and ended at 12:12:49 (2 h 15 min), and ``make`` exited
+2 because one step failed.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition synthesis to clock tree       5.0 min     top synthesis beside it
+partition global route and repair       4.3 min
+partition detailed route                15.1 min    no violation
+partition ECO (whole reroute)           16.8 min    24 cells added, 373 clock nets kept
+partition threshold swaps               0.7 min     none needed
+partition finish and views              1.5 min
+top floorplan to clock tree             10.7 min    54 buffers joined their fences
+top global route and repair             4.4 min     502 hold buffers
+top detailed route                      15.4 min    no violation
+top ECO (whole reroute)                 17.4 min    350 cells added, 1,391 clock nets kept
+top threshold swaps                     1.1 min     none needed
+top finish and views                    2.4 min
+sign-off, ``iqt_carrier``               8.4 min
+sign-off, ``iqt_top``                   21.0 min
+own checks                              10.6 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FLAT_TIMING PASS 3 modes at SS and FF: worst setup 10.6 ps, worst hold 3.9 ps, every loaded net annotated, no unconstrained endpoint
+   CLOCK_DENSITY FAIL iqt_top: worst 10 um square at (30.1, 206.1)-(40.1, 216.1) um holds 15 clock buffers and inverters, limit 9.09 = 2 x mean 4.54 per square
+   17 passed, 1 failed
+
+The top's ECO saw setup +13.7 ps and hold -6.6 ps, and the swap stage then read
++10.6 ps and +3.9 ps, which are sign-off's figures. The worst data slew is 312.7 ps at SS
+(``place5398/A``) and 305.4 ps at FF on the scan-enable pins that failed release run 3.
+
+======================================  ========  ===============================================
+Check                                   Result    Figure
+======================================  ========  ===============================================
+sign-off, ``iqt_carrier``               PASS      setup +27.7 ps, hold +11.5 ps, IR 0.350%
+sign-off, ``iqt_top``                   PASS      setup +10.6 ps, hold +3.9 ps, IR 0.927%
+clock density, partition                PASS      5 against 5.20 (199 cells)
+clock density, top                      FAIL      15 against 9.09 at (30.1, 206.1) um
+SLVT share, both levels                 PASS      0%
+floorplan check, both levels            PASS      7 of 7 each; partition utilization 59.0%
+scan shift, both levels                 PASS      4 chains of 849, 849, 849, 846; 5 chains of
+                                                  5,166, 5,166, 5,166, 5,152, 425
+flat timing                             PASS      setup +10.6 ps, hold +3.9 ps; crossing paths
+                                                  pass in every mode
+MBIST, linked netlists and partition    PASS      all ten macros from four starts
+four-state, linked netlists             PASS
+IR at 1.2 x, partition                  PASS      VDD 0.420%, VSS 0.538% (limit 1%)
+IR at 1.2 x, top                        PASS      VDD 1.109%, VSS 1.020% (limit 2%); sums 1.53%
+                                                  and 1.56% (limit 3%)
+======================================  ========  ===============================================
+
+The partition's figures repeat release run 3 exactly, since no input of its stages
+changed in content. The top's tree has the same 891 clock cells and the same worst square
+as release run 3.
+
+``make handoff RELEASE=1`` then ran in the release run's checkout on its build, after
+``runs/signoff.csv`` (written by ``--record``) was restored to the commit's copy, in
+1 min 27 s::
+
+   MANIFEST PASS 40 files of build/handoff at commit a3090b4cf623 (clean); wrote build/handoff/manifest.txt
+
+Figures against release run 3:
+
+========================  ==============  ==============
+Figure                    release run 3   release run 4
+========================  ==============  ==============
+top setup, SS             +4.0 ps         +10.6 ps
+top hold, all modes       +7.2 ps         +3.9 ps
+top data slew             334 ps          312.7 ps
+flat setup                -41.0 ps        +10.6 ps
+flat hold                 +5.3 ps         +3.9 ps
+top cells (standard)      39,542          39,475
+top clock density         15 (9.09)       15 (9.09)
+========================  ==============  ==============
+
 Idle cycles in the virus run
 ----------------------------
 

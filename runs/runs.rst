@@ -67,6 +67,8 @@ top 38, clock wires kept   ECO              +5.8      0.00        +0.5       0  
 top 39, net names, swaps   sign-off         +7.0      0.00        +8.6       0         0      n/a
 release 3, top             sign-off         +4.0      0.00        +7.2       0         0      6,073
 top 40, ECO slew margin    sign-off         +5.2      0.00        +7.8       0         0      6,073
+top 41, fence buffers      sign-off         +14.0     0.00        +4.0       0         0      6,048
+release 4, top             sign-off         +10.6     0.00        +3.9       0         0      6,058
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -103,7 +105,10 @@ parasitics); carrier run 14 started at the tree's repair with the new hold margi
 figures are sign-off's, except top run 38, whose figures are the flow's own, read from
 the same SPEF. Top run 39's sign-off ran its slack, electrical, clocks, routing, DRC and
 LVS checks only. Top run 40 took release run 3's detailed route through the stages from
-the ECO on with the slew change, and both levels passed sign-off on its build.
+the ECO on with the slew change, and both levels passed sign-off on its build. Top run 41
+reran the top from global placement with the fence buffers and the partition check
+derate on top run 40's partition; sign-off ran without ``--record`` and failed only the
+record.
 Top run 23 reran the top from the scan stitching with the lockup latches (record
 ``top_scan``). Its row gives the flow's own final report, which reads the same as top run
 11's, and sign-off ran only its crossings, equiv and rtl checks on it.

@@ -341,3 +341,62 @@ Top run 40 is not a clean rebuild: it took release run 3's stages up to detailed
 with their stamps rewritten by hand, since the change touches only the ECO and later
 stages. Its flat setup miss is the stray buffer of release run 3 (record ``release``),
 which a change from the placement on has to fix.
+
+Top run 41: fence buffers and the partition's input checks
+-----------------------------------------------------------
+
+Flat timing of release run 3 and top run 40 missed setup on two paths into
+``u_carrier3``, both read well by the top's sign-off through the partition's view::
+
+   worst crossing setup in func/SS: -31.3 ps, top to u_carrier3, in_q[3][3]$_DFF_P_/QN -> u_carrier3/sample_q[3]$_DFF_P_/D
+   setup  -12.8  top  u_carrier3  480.0  355.0  -125.0  part_window[3][6]$_DFF_P_/QN  u_carrier3/u_ctrl.slot[4]$_SDFFE_PP0P_/D
+
+Sign-off of top run 40 read +98.7 ps and +18.1 ps on the same two paths, at the
+partition's pins. Two causes:
+
+* ``place4411`` on the ``in_q[3][3]`` path is a buffer that timing-driven global placement
+  added while the input fences were lifted, where the register then stood. The register
+  moved into its fence in the vertical channel, and the buffer stayed in the north-west
+  corner, 306 um from the partition's pin. The pin saw the slew of that wire, and the
+  view's scalar setup on ``in_q[3]`` cannot follow an input slew.
+* The view's setup on ``cfg_win_frames[6]`` is one scalar, 256.4 ps at SS, taken without
+  the 5% derate on the partition's own path (416 ps of logic and 158 ps of clock tree
+  behind the pin). Flat timing adds about 0.05 x (396 + 158) = 28 ps to it.
+
+After global placement each fence now takes the buffers and inverters whose nets reach
+only its members, partition pins and ports within 20 um, at the mean of their pins (54 of
+them on release run 3's global placement). The top's placement, global-route, ECO and
+swap stages take the partition's setup checks at 1.12 late (``partition_check_derate``),
+which moved the ``part_window[3][6]`` path from +18.1 ps to -7.5 ps on top run 40's
+database. Sign-off and the views read the committed constraints unchanged.
+
+Top run 41 ran the top from global placement on with commit a3090b4's flow, except the
+20 um port rule (its fences took no port's buffer, 49 buffers in all), on top run 40's
+partition::
+
+   place_global: 49 buffers joined their registers' fences
+   eco: before, setup 12.1 ps, hold -0.8 ps
+   eco: 214 cells added, 0 resized
+   vt_swap: 0 cells R to L, 0 cells L to R; setup 14.0 ps, hold 4.0 ps
+   FLAT_TIMING PASS 3 modes at SS and FF: worst setup 14.0 ps, worst hold 4.0 ps, every loaded net annotated, no unconstrained endpoint
+   SIGNOFF FAIL iqt_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Sign-off's only miss is the record, whose wire length was release run 3's; it ran without
+``--record``.
+
+==========================  ==============  ==============  ==============
+Figure                      top run 40      top run 41      limit
+==========================  ==============  ==============  ==============
+setup slack, SS             +5.2 ps         +14.0 ps        >= 0
+hold slack, all modes       +7.8 ps         +4.0 ps         >= 0
+flat setup, SS              -31.3 ps        +14.0 ps        >= 0
+flat setup, crossing paths  -31.3 ps        +36.2 ps        >= 0
+flat hold                   +7.8 ps         +4.0 ps         >= 0
+clock-buffer density        15 (9.09)       15 (9.09)       2 x mean
+==========================  ==============  ==============  ==============
+
+The flat skew between the top's registers and the partitions' is unchanged: at SS the
+partitions' port registers capture 46 to 127 ps before the top registers that launch into
+them, since the routed tree runs the band's registers later and the partition pins earlier
+than the tree stage's estimate. Top run 41 is not a clean rebuild: its partition and the
+top's synthesis and floorplan are copies of top run 40's, with their stamps rewritten.

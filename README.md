@@ -9,9 +9,9 @@ solves 64 image coefficients, checks the mirror pairs and the carrier edges agai
 other, and projects the response onto an 8-tap widely linear corrector for the front-end
 filter. Ten SRAMs in all, four samples per cycle.
 
-![Top level, release run 3](runs/pictures/iqt_top_layout.png)
+![Top level, release run 4](runs/pictures/iqt_top_layout.png)
 
-The picture is the routed top of release run 3 without its power grid (`make pictures`):
+The picture is the routed top of release run 4 without its power grid (`make pictures`):
 the four partitions (dark) in a 2 x 2 array with 10 um channels, under the north band with
 the top's own logic coloured by unit and its two SRAMs (light grey). The clock tree is
 white, with its trunk down the vertical channel. The partition's own picture and the IR
@@ -19,93 +19,80 @@ maps of both levels are in `runs/pictures`.
 
 ## Status
 
-The design is **not signed off**. The partition is: `signoff run --record` gives
-`SIGNOFF PASS iqt_carrier` in all three release runs. In release run 3 the top's sign-off
-passes every timing item and fails only on data slew, 334 ps against 320 on three pins at SS and 327 ps
-on ten scan-enable pins at FF, which the ECO's whole reroute lengthened. Flat timing
-misses setup by 41.0 ps on one carrier input, and the top's clock-buffer density check
-fails. Every open item stands in `signoff/pending` with its figure.
+Both levels sign off: `signoff run --record` gives `SIGNOFF PASS iqt_carrier` and
+`SIGNOFF PASS iqt_top` in release run 4, a clean rebuild by `make -j2 signoff THREADS=6
+JOBS=8` from a fresh clone at commit a3090b4 with an empty build folder (`runs/release.rst`,
+2 h 15 min). Flat timing, the IR report, scan shift, MBIST and the four-state run pass on
+the same databases. The design as a whole is **not signed off**, because the top's
+clock-buffer density check fails (15 buffers in the worst 10 um square against a limit of
+9.09), so one of the four exit criteria is unmet. It stands in `signoff/pending` with its
+figure and cause. `make handoff RELEASE=1` built the hand-off views of release 1.0 from
+that run at commit a3090b4 (`doc/release.rst`).
 
-The figures come from release run 3, a clean rebuild by `make -j2 signoff THREADS=6
-JOBS=8` from a fresh clone at commit 3de616f with an empty build folder (`runs/release.rst`,
-2 h 8 min). Release runs 1 and 2 (commits 4891a5a and ceca94c) are the same rebuild
-before this pass.
+The figures below come from release run 4. Release runs 1 to 3 (commits 4891a5a, ceca94c
+and 3de616f) are the same rebuild before the last fixes.
 
-The commits after 3de616f change the top's flow in one place that release run 3 has not
-run as a whole: the ECO repairs slew with 10% to spare and the threshold-swap stage puts
-the driver of a pin over the slew limit in L. Top run 40 took release run 3's detailed
-route through the stages from the ECO on with this change (a copy of the build, not a
-clean rebuild), and `signoff run` then gave `SIGNOFF PASS iqt_top` (29 passed; setup
-+5.2 ps, hold +7.8 ps, no pin over the slew limit) beside `SIGNOFF PASS iqt_carrier` on
-the same build (`runs/signoff.rst`, section Top run 40), with the flow of commit 333778d.
-Its flat setup and the top's
-clock-buffer density still fail there, as in release run 3.
-
-| Target | Specification | Measured (release run 3) |
+| Target | Specification | Measured (release run 4) |
 |---|---|---|
 | Throughput | 4 samples per cycle | 4.000 (bench `test=virus`) |
 | Update latency | within 1,500 cycles of window close | 788 cycles worst case |
 | Solver and projection idle in the virus run | never idle | 0 and 0 cycles (upper bound) |
 | clk_core setup at SS, partition | 1.0 GHz, slack >= 0 | +27.7 ps, extracted, 5% OCV |
 | Hold, partition | >= 0 in every mode and corner | +11.5 ps at FF |
-| clk_core setup at SS, top | 1.0 GHz, slack >= 0 | +4.0 ps |
-| Hold, top | >= 0 in every mode and corner | +7.2 ps at FF |
-| Flat timing, both levels | slack >= 0 in every mode | hold passes (+5.3 ps); setup -41.0 ps at SS on `in_q[3][3]` (open) |
-| Clock-pin slew at TT | at most 60 ps | passes at both levels (top 27.8 ps) |
-| Skew at port registers | 50 ps | passes at both levels (top 35.0 ps) |
-| Data slew | at most 320 ps | partition passes; top 334 ps at SS on 3 pins, 327 ps at FF on 10 (open) |
+| clk_core setup at SS, top | 1.0 GHz, slack >= 0 | +10.6 ps |
+| Hold, top | >= 0 in every mode and corner | +3.9 ps at FF |
+| Flat timing, both levels | slack >= 0 in every mode | setup +10.6 ps, hold +3.9 ps |
+| Clock-pin slew at TT | at most 60 ps | partition 38.0 ps, top 34.5 ps |
+| Skew at port registers | 50 ps | partition 23.7 ps, top 33.3 ps |
+| Data slew | at most 320 ps | passes at both levels (top 312.7 ps) |
 | Routing, DRC and LVS | clean, no class of error beyond a stock block's | pass at both levels |
 | Partition size | about 25,000 placed instances | 29,487 cells and 1,388 taps (SUBBANDS = 8) |
-| Top's own size | about 16,000 placed instances (plan corrected to 44,000) | 39,542 cells and 4,410 taps |
+| Top's own size | about 16,000 placed instances (plan corrected to 44,000) | 39,475 cells and 4,410 taps |
 | Partition outline | rectangle 1.3:1 at 54%, 9,030 to 9,215 um2 | 9,120.7 um2, 1.293; 59.0% final |
 | Top outline | at most 60,300 um2 | 58,541 um2 |
 | Channels | at most 12 um; only repeaters, clock buffers, input registers | 10.0 and 10.8 um; contents pass |
 | SRAM orientation | R0, MY, MX or R180 | R0 and MY |
 | SLVT share | at most 25% per level | 0% at both levels |
-| Static IR, 1.2 x virus at FF | 3% per rail over both levels (2.0% top, 1.0% partition) | VDD 1.109% + 0.420% = 1.53%; VSS 1.021% + 0.538% = 1.56% |
+| Static IR, 1.2 x virus at FF | 3% per rail over both levels (2.0% top, 1.0% partition) | VDD 1.109% + 0.420% = 1.53%; VSS 1.020% + 0.538% = 1.56% |
 | Static IR, sign-off at 1.0 x | 0.83% partition, 1.66% top | pass at both levels (0.350%, 0.927%) |
 | Clock-buffer density | under 2 x the level's mean in any 10 um square | partition 5 against 5.20; top 15 against 9.09 (open) |
 | Scan shift on final netlists | every chain | 4 partition chains; 5 top chains of 5,166, 5,166, 5,166, 5,152 and 425 |
 | MBIST on final netlists | all ten macros pass | pass from four starts on the linked netlists |
 | Four-state after reset | no control output unknown | pass |
 | Gate-level simulation, function, coverage, mutants | sign-off bars | pass at both levels |
-| Power, virus at FF | | 162.2 mW (estimate: typical-only SRAM views) |
+| Power, virus at FF | | 161.7 mW (estimate: typical-only SRAM views) |
 
 ## Closed and open
 
 Closed in this pass:
 
-- the ECO stage times on sign-off's own parasitics: it reads a SPEF written in a session
-  of its own for each corner (an extraction annotated in the same session had read setup
-  71.3 ps against sign-off's 0.7 ps), renames the nets that share an instance's name
-  first (832 at the top were left without parasitics), and keeps the clock nets' wires
-  through its reroute; a threshold-swap stage after it mends what the reroute moves
-  without touching a wire (`runs/signoff.rst`, section ECO on sign-off's parasitics);
-- top setup and hold: +4.0 ps and +7.2 ps in release run 3, against +0.7 ps and -0.3 ps;
-- flat hold across the hierarchy: the top's repairs take the partition's output arcs at
-  0.90 early, since its view holds only their late delay (-3.3 ps before, +5.3 ps now);
-- the partition's utilization: 59.0% against 60.4%, with hold margins set on the
-  corrected ECO (2,061 hold buffers at the tree stage instead of 3,555);
-- the virus run reports the idle cycles of the solver and the projection (0 and 0);
-- review cases C2 and C4: the plan gives one clk_core latency for the top and the
-  partitions' port registers, and the partition's port budgets by group.
+- sign-off of the top on a clean rebuild: release run 3 failed only on data slew after the
+  ECO's whole reroute; the ECO now repairs slew with 10% to spare and the threshold-swap
+  stage puts the driver of a pin over the limit in L (worst 312.7 ps against 320);
+- flat setup across the hierarchy (-41.0 ps in release run 3, +10.6 ps now): after global
+  placement each input fence takes the buffers that timing-driven placement added to its
+  registers' nets (review case C8), and the top's repairs take the partition's setup
+  checks at 1.12 late, since the view's scalar checks leave out the 5% derate on the
+  partition's own paths (`runs/signoff.rst`, section Top run 41);
+- the hand-off: `make handoff RELEASE=1` wrote all 40 files with a clean manifest at
+  commit a3090b4 from release run 4's build.
+- review case C1: the plan states the least clock-buffer count that the partition's
+  density rule needs when an SRAM leaf shares a square with four lattice leaves.
 
 Open, with figures in `signoff/pending`:
 
-- a clean rebuild with the slew change: release run 3 failed the top on data slew, and
-  top run 40, which passes, reused release run 3's route;
-- flat setup, -41.0 ps at SS from `in_q[3][3]` into `u_carrier3`: a buffer that the
-  placement's repair added to that register's output joined no input fence and stands in
-  the north-west corner, 306 um from the pin (the class of review case C8);
 - the top's clock-buffer density (15 against 9.09): the band holds 95% of the top's clock
-  buffers, and the trials of this pass (top runs 36a to 36l) either kept a square over
-  the limit or broke the port-register skew;
-- the top's own logic at 39,542 placed cells against the 16,000 first planned; the plan
+  buffers, and the worst square holds four leaves, three upper-level drivers, two tck
+  buffers and six balance pads; the trials of top runs 12 to 17 and 36a to 36l either kept
+  a square over the limit or broke the port-register skew (`runs/top_cts.rst`);
+- the top's own logic at 39,475 placed cells against the 16,000 first planned; the plan
   gives the count by unit and corrects the estimate (`doc/plan.rst`, Size);
 - scan lockups were tried and left out (`runs/top_scan.rst`); two partition mutants stay
   as survivors that no port shows (`runs/mutants.rst`);
-- release 1.0 itself: `make handoff RELEASE=1` has not been run on a release run, since
-  no clean rebuild signs off the top yet.
+- the top's hold margin is thin (+3.9 ps), and at SS the partitions' port registers still
+  capture 44 to 140 ps before the top registers that launch into them (flat timing of
+  release run 4), because the routed tree runs the band later and the partition pins
+  earlier than the tree stage's estimate.
 
 ## Tools
 
