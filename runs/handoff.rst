@@ -64,10 +64,25 @@ The six SDC sessions took about two minutes. The manifest passed::
    iqt_top/6_final.gds                    final-top        96923376  eee96fd23fc657ae...
    iqt_top/iqt_top_func.sdc               handoff            165944  4e62b505773c5e88...
 
+Release run 4
+-------------
+
+After release run 4 the hand-off ran in that run's checkout and build, once
+``runs/signoff.csv`` (rewritten by the run's ``--record``) was restored, so that the tree
+was clean at the run's own commit. Make rebuilt nothing, and the manifest passed with
+both sign-off verdicts PASS::
+
+   make handoff RELEASE=1 THREADS=6
+   MANIFEST PASS 40 files of build/handoff at commit a3090b4cf623 (clean); wrote build/handoff/manifest.txt
+
+   # commit a3090b4cf6235602e04f6fc9b941094d384c66fc, tree clean
+   # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
+   # iqt_top sign-off verdict PASS, run on the handed-off files (6 compared)
+
 Bad inputs
 ----------
 
-Each was a copy of that hand-off, made of links, with one fault. Every run exited with 1
+Each was a copy of the first hand-off above, made of links, with one fault. Every run exited with 1
 and wrote no manifest.
 
 .. list-table::
@@ -92,13 +107,14 @@ and wrote no manifest.
 Not checked
 -----------
 
-* The hand-off has not been made through its prerequisites from a clean checkout. The
-  run above reused the final results as they stand.
+* The first run above reused the final results as they stand. The run after release
+  run 4 was made on that clean rebuild's own build folder.
 * The IR reports are not tied to the GDS by a hash. They are copied from the last
   ``make signoff`` on the same build, and a stale one would pass.
 * The partition's sign-off report names only its GDS among the handed-off files, since its
   database and synthesized netlist are not handed off.
 * The func and bist SDCs are the same file at both levels, because the constraints have
   no case of their own for bist.
-* The sign-off verdicts in the manifest are FAIL at both levels. The manifest records the
-  verdict without judging it, which is left to the release notes.
+* The manifest records the sign-off verdicts without judging them, which is left to the
+  release notes. They were FAIL at both levels in the first run and PASS at both in the
+  run after release run 4.
