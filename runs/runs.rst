@@ -69,6 +69,7 @@ release 3, top             sign-off         +4.0      0.00        +7.2       0  
 top 40, ECO slew margin    sign-off         +5.2      0.00        +7.8       0         0      6,073
 top 41, fence buffers      sign-off         +14.0     0.00        +4.0       0         0      6,048
 release 4, top             sign-off         +10.6     0.00        +3.9       0         0      6,058
+top 42, pad offset 5 um    clock tree       -7.4      -0.01       +9.1       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -95,7 +96,7 @@ run 34 took top run 33's clock tree through the routing, ECO and finishing stage
 strips placed from the partition's obstruction, and sign-off ran only its routing check on
 it. Top run 35 took release run 2's route through the ECO stage with two delay cells
 (record ``signoff``, section Release runs 1 and 2).
-Top runs 36a to 36l are the clock-buffer density trials in ``top_cts``, on release run
+Top run 42 and top runs 36a to 36l are the clock-buffer density trials in ``top_cts``, on release run
 2's placement. Top run 36d was taken to global routing. Top run 36i is the only trial that
 passes the density check, and it breaks the port-register skew. The flow keeps release run
 2's tree.

@@ -457,3 +457,36 @@ Failed or not checked
 * Clock-pin slew at TT was not measured; the flow does not report it before sign-off.
 * Detailed routing, the ECO and sign-off were not run, so the density, the clocks check
   and flat timing are not known on a final database.
+
+Top run 42: pads aside from the line
+------------------------------------
+
+In release run 4 the worst square, (30.1, 206.1) um, holds 15 cells: four clk_core
+leaves, two level-1 drivers and a level-2 driver, a tck leaf and a tck level-3 driver, and
+six pads, four of which are one chain in front of one load. The pad offset is 0 um, so a
+chain on a short line has no choice of spot. Top run 42 ran the tree and cts stages again
+on release run 4's placement with ``clock_pad_offset_um`` at 5 (4 threads, not taken into
+the flow)::
+
+   cts_top: clk_core_root balanced with 57 pads, sinks at 418.5 ps on average
+   CLOCK_DENSITY FAIL iqt_top: worst 10 um square at (219.1, 189.1)-(229.1, 199.1) um holds 14 clock buffers and inverters, limit 9.15 = 2 x mean 4.57 per square
+
+========================  ==============  ==============
+Figure (``4_cts.odb``)    release run 4   top run 42
+========================  ==============  ==============
+worst square (limit)      15 (9.09)       14 (9.15)
+pads                      61              67
+port-register skew, SS    22.0 ps         37.0 ps
+setup WNS, estimated      -16.8 ps        -7.4 ps
+hold, estimated           +9.8 ps         +9.1 ps
+========================  ==============  ==============
+
+The pads left the square at (30.1, 206.1) um, and the worst square moved to the east end
+of the band, which holds no pad. It has nine clk_core leaves (two of them with one
+register each, ``u_corlink.ready_seen`` and ``u_corlink.cor_valid``, on the east port
+registers' tiles), five upper-level drivers of levels 1 to 5 and, beside them, five
+clock-gate copies that the check does not count. Release run 4's tree holds the same 14
+cells there. The offset therefore does not reach the limit: the
+leaves of the port-edge tiles share the lattice with the band's own leaves, and the upper
+levels sit over both. The port-register skew also grew by 15 ps. The change stays out of
+the flow.
