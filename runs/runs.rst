@@ -96,8 +96,8 @@ run 34 took top run 33's clock tree through the routing, ECO and finishing stage
 strips placed from the partition's obstruction, and sign-off ran only its routing check on
 it. Top run 35 took release run 2's route through the ECO stage with two delay cells
 (record ``signoff``, section Release runs 1 and 2).
-Top run 42 and top runs 36a to 36l are the clock-buffer density trials in ``top_cts``, on release run
-2's placement. Top run 36d was taken to global routing. Top run 36i is the only trial that
+Top runs 36a to 36l are the clock-buffer density trials in ``top_cts``, on release run
+2's placement, and top run 42 is one more, on release run 4's placement. Top run 36d was taken to global routing. Top run 36i is the only trial that
 passes the density check, and it breaks the port-register skew. The flow keeps release run
 2's tree.
 Carrier runs 14 and 15 and top runs 37 to 39 took release run 2's detailed routes through
