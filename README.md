@@ -29,7 +29,8 @@ clock-buffer density check fails (15 buffers in the worst 10 um square against a
 figure and cause. `make handoff RELEASE=1` built the hand-off views of release 1.0 from
 that run at commit a3090b4 (`doc/release.rst`).
 
-The figures below come from release run 4. Release runs 1 to 3 (commits 4891a5a, ceca94c
+The figures below come from release run 4. The commits after a3090b4 change only
+documents, run records and the pending list. Release runs 1 to 3 (commits 4891a5a, ceca94c
 and 3de616f) are the same rebuild before the last fixes.
 
 | Target | Specification | Measured (release run 4) |
