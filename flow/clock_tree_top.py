@@ -1,4 +1,5 @@
 import argparse
+from bisect import bisect_left
 import math
 import os
 
@@ -43,7 +44,7 @@ fanout = int(setting("clock_tree_fanout"))
 branches = int(setting("clock_branch_fanout"))
 span = float(setting("clock_group_span_um"))
 segment = float(setting("clock_segment_um"))
-gap = float(setting("clock_buffer_gap_um"))
+spread = float(setting("clock_spread_um"))
 trunk_buffer = master(setting("clock_trunk_buffer"))
 gate_cell = master(setting("clock_gate_cell"))
 gate_sinks = int(setting("clock_gate_sinks"))
@@ -81,10 +82,84 @@ fences = [(group, [box_um(box) for box in group.getRegion().getBoundaries()])
           for group in block.getGroups() if group.getRegion() is not None]
 
 
+# The rows stop short of the macros, and a cell set down off the rows (in the gap between
+# the two SRAMs, say) is moved by the legalizer to wherever there is room.
+row_spans = {}
+for row in block.getRows():
+    row_box = box_um(row.getBBox())
+    row_spans.setdefault(int(round((row_box[1] - core[1]) / row_height)), []).append(
+        (row_box[0], row_box[2], row.getOrient()))
+
+
 def free(point):
     x, y = point
     in_core = core[0] + 1 < x < core[2] - 1 and core[1] + 1 < y < core[3] - 1
-    return in_core and not any(b[0] - 1 < x < b[2] + 1 and b[1] - 1 < y < b[3] + 1 for b in macros)
+    on_row = any(left + 1 < x < right - 1 for left, right, _ in row_spans.get(int((y - core[1]) / row_height), []))
+    return in_core and on_row and not any(b[0] - 1 < x < b[2] + 1 and b[1] - 1 < y < b[3] + 1 for b in macros)
+
+
+# Every clock buffer stands on a free legal site and is FIRM, so that the legalizer and
+# the repairs after it leave each buffer in the square where it was counted.
+occupied = {}
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    body = box_um(inst.getBBox())
+    for index in range(int(round((body[1] - core[1]) / row_height)), int(round((body[3] - core[1]) / row_height))):
+        occupied.setdefault(index, []).append((body[0], body[2]))
+for spans in occupied.values():
+    spans.sort()
+starts = {index: [span[0] for span in spans] for index, spans in occupied.items()}
+fence_boxes = [box for _, boxes in fences for box in boxes]
+
+
+def site_free(index, left, right):
+    if not any(low <= left + 1e-6 and right <= high + 1e-6 for low, high, _ in row_spans.get(index, [])):
+        return False
+    bottom = core[1] + index * row_height
+    top = bottom + row_height
+    for box in fence_boxes:
+        inside = box[0] <= left + 1e-6 and right <= box[2] + 1e-6 and box[1] <= bottom + 1e-6 and top <= box[3] + 1e-6
+        apart = right <= box[0] + 1e-6 or left >= box[2] - 1e-6 or top <= box[1] + 1e-6 or bottom >= box[3] - 1e-6
+        if not inside and not apart:
+            return False
+    spans = occupied.get(index, [])
+    after = bisect_left(starts.get(index, []), right - 1e-6)
+    return after == 0 or spans[after - 1][1] <= left + 1e-6
+
+
+def legal_site(point, width, reach=1.0):
+    """The left edge and row of a free site for a cell of this width whose centre lies
+    on the point's row within the reach of the point, nearest first, or None."""
+    index = int((point[1] - core[1]) / row_height)
+    left = core[0] + round((point[0] - width / 2 - core[0]) / site_width) * site_width
+    for step in sorted(range(-int(reach / site_width), int(reach / site_width) + 1), key=abs):
+        x = left + step * site_width
+        if site_free(index, x, x + width):
+            return x, index
+    return None
+
+
+def take_site(inst, x, index):
+    width = inst.getMaster().getWidth() / units
+    orient = next(orient for low, high, orient in row_spans[index] if low <= x + 1e-6 and x + width <= high + 1e-6)
+    inst.setPlacementStatus("PLACED")
+    inst.setOrient(orient)
+    inst.setLocation(int(round(x * units)), int(round((core[1] + index * row_height) * units)))
+    inst.setPlacementStatus("FIRM")
+    spans = occupied.setdefault(index, [])
+    at = bisect_left(starts.setdefault(index, []), x)
+    spans.insert(at, (x, x + width))
+    starts[index].insert(at, x)
+    return centre(box_um(inst.getBBox()))
+
+
+def release_site(inst):
+    body = box_um(inst.getBBox())
+    index = int(round((body[1] - core[1]) / row_height))
+    at = starts[index].index(next(start for start in starts[index] if abs(start - body[0]) < 1e-6))
+    del starts[index][at]
+    del occupied[index][at]
 
 
 def is_sram(cell):
@@ -113,33 +188,43 @@ def is_gate(cell):
 
 
 # NEW CELLS
-# Every new net is a clock net, and every new buffer starts where it is wanted and is
-# legalized by the stage that follows. A buffer that starts inside a fence joins the
-# fence's group, since the legalizer would otherwise push it out.
-# Buffers above the leaves keep a gap to each other, which spreads them over the area
-# for the clock-buffer density rule.
-spaced = {}
+# Every new net is a clock net. The density rule counts the buffers whose centres lie in
+# each 10 um square, on 1 um steps from the core's corner, so the same count is kept here
+# for every square. A leaf keeps its lattice spot, and a buffer above the leaves takes
+# the legal site within the spread setting whose fullest square holds the fewest,
+# nearest first. A buffer inside a fence joins the fence's group, since the legalizer
+# would otherwise push it out. The clock-gate copies are not counted by the rule and are
+# left to the legalizer.
+WINDOW = 10
+bins_x = int(math.ceil(core[2] - core[0]))
+bins_y = int(math.ceil(core[3] - core[1]))
+squares = [[0] * bins_x for _ in range(bins_y)]
 
 
-def clear(point, spacing=True):
-    if not free(point):
-        return False
-    if not spacing:
-        return True
-    cell = (int(point[0] // gap), int(point[1] // gap))
-    return all(distance(point, other) >= gap
-               for dx in (-1, 0, 1) for dy in (-1, 0, 1) for other in spaced.get((cell[0] + dx, cell[1] + dy), []))
+def origins(point):
+    column = min(bins_x - 1, max(0, int(point[0] - core[0])))
+    row = min(bins_y - 1, max(0, int(point[1] - core[1])))
+    return [(r, c) for r in range(max(0, row - WINDOW + 1), min(row, bins_y - WINDOW) + 1)
+            for c in range(max(0, column - WINDOW + 1), min(column, bins_x - WINDOW) + 1)]
 
 
-def clear_spot(point, spacing=True):
-    """The point itself, or the nearest point on rings around it where a cell may stand
-    and, with spacing, no other spaced buffer is within the gap."""
-    if clear(point, spacing):
+def fullest(point):
+    return max(squares[r][c] for r, c in origins(point))
+
+
+def count(point, step=1):
+    for r, c in origins(point):
+        squares[r][c] += step
+
+
+def clear_spot(point):
+    """The point itself, or the nearest point on rings around it where a cell may stand."""
+    if free(point):
         return point
     for radius in range(1, 100):
         for dx in range(-radius, radius + 1):
             for dy in {radius - abs(dx), abs(dx) - radius}:
-                if clear((point[0] + dx, point[1] + dy), spacing):
+                if free((point[0] + dx, point[1] + dy)):
                     return (point[0] + dx, point[1] + dy)
     raise SystemExit(f"clock_tree_top: no room for a clock cell near {point}")
 
@@ -149,19 +234,93 @@ def place(inst, point):
     y = core[1] + round((point[1] - core[1]) / row_height) * row_height
     inst.setLocation(int(round(x * units)), int(round(y * units)))
     inst.setPlacementStatus("PLACED")
+    join_fence(inst, (x, y))
+
+
+def spread_site(point, width):
+    """The legal site within the spread whose fullest square holds the fewest clock
+    buffers, nearest first, as (fullest, distance, left edge, row), or None."""
+    reach = int(spread)
+    spots = [(point[0] + dx, point[1] + dy) for dx in range(-reach, reach + 1)
+             for dy in range(-reach, reach + 1) if abs(dx) + abs(dy) <= spread]
+    scored = sorted((fullest(spot), distance(spot, point), spot) for spot in spots if free(spot))
+    best = None
+    for score, away, spot in scored:
+        if best is not None and score > best[0]:
+            break
+        site = legal_site(spot, width, 0.5)
+        if site is not None:
+            # The site's own centre can lie in the next 1 um bin.
+            here = (site[0] + width / 2, core[1] + (site[1] + 0.5) * row_height)
+            found = (fullest(here), distance(here, point)) + site
+            if best is None or found < best:
+                best = found
+            if found[0] <= score:
+                break
+    return best
+
+
+def leaf_site(point, width):
+    """A legal site whose centre stays in the lattice point's 1 um bin, so that the
+    leaves keep four to a square, else the emptiest within 2 um."""
+    home = (int(point[0] - core[0]), int(point[1] - core[1]))
+    for dy in sorted((k * row_height for k in range(-3, 4)), key=abs):
+        index = int((point[1] + dy - core[1]) / row_height)
+        if int((index + 0.5) * row_height) != home[1]:
+            continue
+        left = core[0] + round((point[0] - width / 2 - core[0]) / site_width) * site_width
+        for step in sorted(range(-10, 11), key=abs):
+            x = left + step * site_width
+            if int(x + width / 2 - core[0]) == home[0] and site_free(index, x, x + width):
+                return x, index
+    spots = [(point[0] + dx, point[1] + dy) for dx in (-2, -1, 0, 1, 2) for dy in (-2, -1, 0, 1, 2)]
+    for score, away, spot in sorted((fullest(spot), distance(spot, point), spot) for spot in spots if free(spot)):
+        site = legal_site(spot, width, 0.5)
+        if site is not None:
+            return site
+    return None
+
+
+def nearest_site(point, width):
+    """The free legal site nearest the point, for the trunk, whose arms must stay equal."""
+    for rows in range(0, 40):
+        for dy in sorted({rows * row_height, -rows * row_height}):
+            site = legal_site((point[0], point[1] + dy), width, 2.0)
+            if site is not None:
+                return site
+    return None
+
+
+def join_fence(inst, point):
     for group, boxes in fences:
-        if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes):
+        if any(b[0] <= point[0] <= b[2] and b[1] <= point[1] <= b[3] for b in boxes):
             if inst.getGroup() is not None:
                 inst.getGroup().removeInst(inst)
             group.addInst(inst)
 
 
+movable = {}
+off_site = []
+keep_line = False
+
+
 def add_buffer(name, cell, point, leaf=False):
-    if not leaf:
-        point = clear_spot(point)
-        spaced.setdefault((int(point[0] // gap), int(point[1] // gap)), []).append(point)
+    width = cell.getWidth() / units
+    if keep_line:
+        site = nearest_site(point, width)
+    else:
+        site = leaf_site(point, width) if leaf else spread_site(point, width)
     inst = odb.dbInst_create(block, cell, name)
-    place(inst, point)
+    if site is None:
+        place(inst, point)
+        off_site.append(name)
+    else:
+        point = take_site(inst, *site[-2:])
+        join_fence(inst, point)
+    point = centre(box_um(inst.getBBox()))
+    count(point)
+    if not leaf:
+        movable[name] = (inst, point)
     net = odb.dbNet_create(block, name)
     net.setSigType("CLOCK")
     inst.findITerm("Y").connect(net)
@@ -202,14 +361,12 @@ def chain(name, start, end, net, count=None):
 
 
 class Load:
-    """A pin that a driver of the tree must reach, at the location of its cell, and the
-    die edge of its port registers, if any."""
+    """A pin that a driver of the tree must reach, at the location of its cell."""
 
-    def __init__(self, iterm, point, capacitance, edge=""):
+    def __init__(self, iterm, point, capacitance):
         self.iterm = iterm
         self.point = point
         self.capacitance = capacitance
-        self.edge = edge
 
 
 def extent(loads):
@@ -238,8 +395,11 @@ def drive(name, cell_load, loads, point, leaf=False, cell=None):
     """One driver for the loads at the point. A leaf that cannot stand there goes to its
     nearest load, and a load further than the segment setting is reached through
     repeaters."""
-    if leaf and not free(point):
-        point = min((load.point for load in loads), key=lambda p: distance(p, point))
+    if leaf and not free(point) and not keep_line:
+        nudged = [(point[0] + dx, point[1] + dy) for dx, dy in sorted(
+            ((dx, dy) for dx in (0, -1, 1) for dy in (0, -0.5, 0.5, -1, 1)), key=lambda step: abs(step[0]) + abs(step[1]))]
+        nudged = [spot for spot in nudged if free(spot)]
+        point = nudged[0] if nudged else min((load.point for load in loads), key=lambda p: distance(p, point))
     near = [load for load in loads if distance(point, load.point) <= segment]
     wire = sum(distance(point, load.point) for load in near) * WIRE_FF_PER_UM * STEINER_SHARE
     driver, point = add_buffer(name, cell or sized(cell_load + wire + INPUT_FF * (len(loads) - len(near))), point, leaf)
@@ -249,44 +409,6 @@ def drive(name, cell_load, loads, point, leaf=False, cell=None):
         else:
             attach(load.iterm, chain(f"{name}_wire{number}", point, load.point, output(driver)))
     return driver, point
-
-
-# PORT REGISTERS
-# Registers that a top input reaches, or that drive a top output, in the functional mode,
-# each with the die edge of its port. The timer reads the SDC without the flow's test
-# relaxations, so the held scan_en and test_mode start no path.
-def die_edge(name):
-    x, y = centre(box_um(block.findBTerm(name).getBBox()))
-    die = box_um(block.getDieArea())
-    gaps = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
-    return min(gaps, key=gaps.get)
-
-
-design.evalTclString(f"source {os.environ['FLOW_DIR']}/libs.tcl")
-design.evalTclString(f"read_sdc {os.environ['SDC_FILE']}")
-pairs = design.evalTclString("""
-  set pairs {}
-  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \\
-                 -endpoint_path_count 1] {
-    lappend pairs [get_full_name [[$end pin] instance]] [get_full_name [get_property $end startpoint]]
-  }
-  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \\
-                 -endpoint_path_count 10000 -unique_paths_to_endpoint] {
-    lappend pairs [get_full_name [[get_property $end startpoint] instance]] [get_full_name [$end pin]]
-  }
-  join $pairs "\n"
-""").split("\n")
-# The timer drops the escapes that the database keeps in names with brackets.
-plain_names = {inst.getName().replace("\\", ""): inst.getName() for inst in block.getInsts()}
-port_edges = {}
-for name, port in zip(pairs[0::2], pairs[1::2]):
-    inst = block.findInst(plain_names.get(name.replace("\\", ""), name))
-    if inst is not None and block.findBTerm(port) is not None and not inst.getMaster().isBlock():
-        port_edges.setdefault(inst.getName(), die_edge(port))
-if not port_edges:
-    raise SystemExit("clock_tree_top: no register on a port path")
-print(f"clock_tree_top: {len(port_edges)} port registers, " + ", ".join(
-    f"{edge} {sum(1 for value in port_edges.values() if value == edge)}" for edge in sorted(set(port_edges.values()))))
 
 
 # CLOCK GATES
@@ -313,17 +435,16 @@ def split_gate(gate):
             copy.findITerm("GCLK").connect(net)
             for load in group:
                 attach(load.iterm, net)
-        spot = clear_spot(centre(extent(group)), spacing=False)
+        spot = clear_spot(centre(extent(group)))
         place(copy, spot)
         copies.append(Load(copy.findITerm("CLK"), spot, INPUT_FF))
     return copies
 
 
 # REGISTER TREES
-def register_tree(clock, sinks):
-    """Leaf buffers on a lattice over the registers, then levels of drivers at the
-    centre of their children, until each region has one driver. Returns their inputs
-    as loads."""
+def register_leaves(clock, sinks):
+    """Leaf buffers on a lattice over the registers, a leaf at each SRAM clock pin and
+    the clock-gate copies. Returns their inputs as loads."""
     step = pitch[clock]
     tiles = {}
     level = []
@@ -338,50 +459,56 @@ def register_tree(clock, sinks):
             body = box_um(inst.getBBox())
             x = min(max(pin[0], core[0] + 1.5), core[2] - 1.5)
             y = min(max(pin[1], core[1] + 1.5), core[3] - 1.5)
-            sides = [(body[0] - 1.5, y), (body[2] + 1.5, y), (x, body[1] - 1.5), (x, body[3] + 1.5)]
+            sides = [point for gap in (1.5, 2.5, 3.5, 4.5)
+                     for point in ((body[0] - gap, y), (body[2] + gap, y), (x, body[1] - gap), (x, body[3] + gap))]
             spot = min((p for p in sides if free(p)), key=lambda p: distance(p, pin))
             leaf, spot = drive(f"{clock}_sram{len(level)}", SRAM_FF, [Load(iterm, pin, SRAM_FF)], spot, leaf=True)
             level.append(Load(leaf.findITerm("A"), spot, INPUT_FF))
         elif is_gate(cell):
             level.extend(split_gate(inst))
         elif iterm.getMTerm().getSigType() == "CLOCK":
-            edge = port_edges.get(inst.getName(), "")
-            key = (edge, math.floor((point[0] - core[0]) / step), math.floor((point[1] - core[1]) / step))
-            tiles.setdefault(key, []).append(Load(iterm, point, REGISTER_FF, edge))
+            key = (math.floor((point[0] - core[0]) / step), math.floor((point[1] - core[1]) / step))
+            tiles.setdefault(key, []).append(Load(iterm, point, REGISTER_FF))
         else:
             level.append(Load(iterm, point, INPUT_FF))
 
     # A tile with more registers than a leaf may drive is split at its median, and each
-    # part gets a leaf at its own centre.
+    # part gets a leaf at its own centre. Registers on port paths share the leaves of
+    # their tiles, since a leaf of their own on the same lattice spot doubled the leaves
+    # in the squares along the east edge.
     leaves = 0
-    port_leaves = 0
     for key, loads in sorted(tiles.items()):
         parts = [loads] if len(loads) <= leaf_sinks else bisect(loads, leaf_sinks, by_region=False)
         for part in parts:
-            if len(parts) > 1 or any(load.iterm.getInst().getGroup() is not None for load in part):
-                # Registers inside a fence keep their leaf among them.
+            spot = (core[0] + (key[0] + 0.5) * step, core[1] + (key[1] + 0.5) * step)
+            groups = {load.iterm.getInst().getGroup().getName() for load in part
+                      if load.iterm.getInst().getGroup() is not None}
+            if len(parts) > 1:
                 spot = (sum(load.point[0] for load in part) / len(part), sum(load.point[1] for load in part) / len(part))
-            else:
-                spot = (core[0] + (key[1] + 0.5) * step, core[1] + (key[2] + 0.5) * step)
+            elif groups:
+                # Registers inside a fence keep their leaf inside it, at the fence's point
+                # nearest the lattice spot, so that neighbouring tiles keep their pitch.
+                boxes = [box for group, group_boxes in fences if group.getName() in groups for box in group_boxes]
+                spot = min(((min(max(spot[0], box[0] + 1), box[2] - 1), min(max(spot[1], box[1] + 0.5), box[3] - 0.5))
+                            for box in boxes), key=lambda point: distance(point, spot))
             leaf, spot = drive(f"{clock}_leaf{leaves}", REGISTER_FF * len(part), part, spot, leaf=True)
-            level.append(Load(leaf.findITerm("A"), spot, INPUT_FF, key[0]))
+            level.append(Load(leaf.findITerm("A"), spot, INPUT_FF))
             leaves += 1
-            port_leaves += 1 if key[0] else 0
-    print(f"clock_tree_top: {clock} has {leaves} leaves over registers, {port_leaves} of them for port "
-          f"registers, and {len(level) - leaves} other loads")
+    print(f"clock_tree_top: {clock} has {leaves} leaves over registers and {len(level) - leaves} other loads")
+    return level
 
+
+def register_levels(clock, level):
+    """Levels of drivers at the centre of their children, until each region has one
+    driver. Returns their inputs as loads."""
     # The leaf drivers each take a group of loads within the span. Above them every
     # driver takes a few neighbours and stands at the centre of their extent, so that
-    # its branches have similar wire. The port registers of each edge have leaves and
-    # first-level drivers of their own, which join their neighbours from the second level
-    # on. A port group that joined its region only at the top was six stages shallower
-    # than the rest and took chains of ten pads.
+    # its branches have similar wire.
     drivers = []
-    for edge in sorted({load.edge for load in level}):
-        for group in bisect([load for load in level if load.edge == edge], fanout, span):
-            driver, spot = drive(f"{clock}_level1_{len(drivers)}", sum(load.capacitance for load in group),
-                                 group, centre(extent(group)))
-            drivers.append(Load(driver.findITerm("A"), spot, INPUT_FF, edge))
+    for group in bisect(level, fanout, span):
+        driver, spot = drive(f"{clock}_level1_{len(drivers)}", sum(load.capacitance for load in group),
+                             group, centre(extent(group)))
+        drivers.append(Load(driver.findITerm("A"), spot, INPUT_FF))
     level = drivers
     print(f"clock_tree_top: {clock} level 1 has {len(level)} drivers")
     depth = 1
@@ -445,6 +572,8 @@ def partition_trunk(clock, root, pins):
     arm_stages = max(max(0, math.ceil(distance((channel_x, row), spot) / segment) - 1)
                      for row in rows for _, spot in arms[row])
 
+    global keep_line
+    keep_line = True
     spine = chain(f"{clock}_trunk_spine", port_point(clock), hub_point, output(root))
     hub, hub_point = add_buffer(f"{clock}_trunk_hub", trunk_buffer, hub_point)
     hub.findITerm("A").connect(spine)
@@ -458,6 +587,7 @@ def partition_trunk(clock, root, pins):
             leaf, _ = add_buffer(f"{clock}_trunk_{name}_leaf", trunk_buffer, spot)
             leaf.findITerm("A").connect(arm)
             attach(pin, output(leaf))
+    keep_line = False
     print(f"clock_tree_top: trunk to {len(pins)} partition pins down the channel at x {channel_x:.2f} um, "
           f"hub at y {hub_point[1]:.2f} um, {arm_stages} repeaters in each arm")
 
@@ -474,12 +604,75 @@ def is_partition(iterm):
     return cell.isBlock() and not is_sram(cell)
 
 
-for clock in [name for name in pitch if block.findBTerm(name) is not None]:
+# Every clock's leaves are placed before any driver above them, so that the drivers
+# find the squares that the leaves of all clocks have left.
+clocks = [name for name in pitch if block.findBTerm(name) is not None]
+roots = {}
+for clock in clocks:
     root, sinks = clock_root(clock)
-    partitions = [iterm for iterm in sinks if is_partition(iterm)]
+    roots[clock] = (root, [iterm for iterm in sinks if is_partition(iterm)],
+                    register_leaves(clock, [iterm for iterm in sinks if not is_partition(iterm)]))
+for clock in clocks:
+    root, partitions, leaves = roots[clock]
     if partitions:
         partition_trunk(clock, root, partitions)
-    for top in register_tree(clock, [iterm for iterm in sinks if not is_partition(iterm)]):
+    for top in register_levels(clock, leaves):
         attach(top.iterm, chain(f"{clock}_feed_{region(top.point)}", port_point(clock), top.point, output(root)))
+
+# DENSITY REPAIR
+# A driver placed early could not see the ones placed after it. The limit is twice the
+# mean over the placeable area, and the pads of the cts stage only raise it, so the
+# tree's own whole part of that limit is the target. Each square above it gives up the
+# buffer above the leaves whose move within the spread finds the emptiest square, until
+# none is left or none can move.
+placeable = (core[2] - core[0]) * (core[3] - core[1]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros)
+# The map is counted again from the database, so that buffers and inverters that were on
+# the clock nets before the tree (the TAP's inverted tck, say) count as well.
+squares = [[0] * bins_x for _ in range(bins_y)]
+cells = 0
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith(("BUF", "INV")) and any(
+            iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms()):
+        count(centre(box_um(inst.getBBox())))
+        cells += 1
+target = math.floor(2 * cells * WINDOW ** 2 / placeable)
+stuck = set()
+moves = 0
+while True:
+    worst = max(((squares[r][c], r, c) for r in range(bins_y - WINDOW + 1) for c in range(bins_x - WINDOW + 1)
+                 if (r, c) not in stuck), default=(0, 0, 0))
+    if worst[0] <= target:
+        break
+    _, row, column = worst
+    inside = [(name, inst, point) for name, (inst, point) in movable.items()
+              if row <= int(point[1] - core[1]) < row + WINDOW and column <= int(point[0] - core[0]) < column + WINDOW]
+    best = None
+    for name, inst, point in inside:
+        if inst.getPlacementStatus() != "FIRM":
+            continue
+        old_site = (inst.getBBox().xMin() / units, int(round((inst.getBBox().yMin() / units - core[1]) / row_height)))
+        release_site(inst)
+        count(point, -1)
+        site = spread_site(point, inst.getMaster().getWidth() / units)
+        count(point)
+        take_site(inst, *old_site)
+        if site is not None and site[0] < target and (best is None or site[:2] < best[0][:2]):
+            best = (site, name, inst, point)
+    if best is None:
+        stuck.add((row, column))
+        continue
+    site, name, inst, point = best
+    count(point, -1)
+    release_site(inst)
+    if inst.getGroup() is not None:
+        inst.getGroup().removeInst(inst)
+    spot = take_site(inst, *site[-2:])
+    join_fence(inst, spot)
+    count(spot)
+    movable[name] = (inst, spot)
+    moves += 1
+left = max(squares[r][c] for r in range(bins_y - WINDOW + 1) for c in range(bins_x - WINDOW + 1))
+print(f"clock_tree_top: {cells} clock buffers, target {target} a square, {moves} moves, fullest square {left}, "
+      f"{len(off_site)} buffers left to the legalizer")
 
 design.writeDb(args.out)

@@ -121,16 +121,15 @@ proc survey {root} {
 
 # PADS
 # A pad buffer goes in front of a load, near the line from the load's driver to the load.
-# Several pads for one load are spread evenly along that line. Each pad takes the spot,
-# on the line or up to the pad offset setting aside from it, whose 10 um square holds the
-# fewest clock buffers, leaves included, so that pads do not pile up where the tree's
-# levels meet. The offset is kept small, because a pad moved far aside adds wire and so
-# more lag to pad. A pad inside a fence joins the fence's group, since the legalizer would
-# push it out.
+# Several pads for one load are spread evenly along that line. Each pad takes the legal
+# site, on the line or up to the pad offset setting aside from it, whose fullest 10 um
+# square holds the fewest clock buffers, counted as the density check counts them. Where
+# every such site is at the target, the pad may go up to the reach setting from the
+# line's midpoint. A pad inside a fence joins the fence's group, since the legalizer
+# would push it out.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pad_count 0
-set spaced {}
 set core_box [$block getCoreArea]
 set blocked {}
 foreach inst [$block getInsts] {
@@ -146,17 +145,158 @@ proc spot {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
+# SQUARES
+# Counts as the density check takes them: 1 um bins from the core's corner and every
+# 10 x 10 run of bins.
+set core_x [expr {[$core_box xMin] / double($units)}]
+set core_y [expr {[$core_box yMin] / double($units)}]
+set last_column [expr {int(ceil(([$core_box xMax] - [$core_box xMin]) / double($units))) - 10}]
+set last_row [expr {int(ceil(([$core_box yMax] - [$core_box yMin]) / double($units))) - 10}]
+proc window_origins {point} {
+  global core_x core_y last_row last_column
+  set column [expr {int([lindex $point 0] - $core_x)}]
+  set row [expr {int([lindex $point 1] - $core_y)}]
+  set origins {}
+  for {set r [expr {max(0, $row - 9)}]} {$r <= min($row, $last_row)} {incr r} {
+    for {set c [expr {max(0, $column - 9)}]} {$c <= min($column, $last_column)} {incr c} {
+      lappend origins $r,$c
+    }
+  }
+  return $origins
+}
+proc count_spot {point} {
+  global squares
+  foreach origin [window_origins $point] {
+    incr squares($origin)
+  }
+}
+array set squares {}
+set clock_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {_(root|leaf\d+|sram\d+|level\d+_\d+|feed_[a-z]+_\d+|wire\d+_\d+)$|_trunk_} [$inst getName]]} {
-    lappend spaced [spot $inst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      count_spot [spot $inst]
+      incr clock_cells
+      break
+    }
   }
 }
 
+# The density check's limit is twice the mean over the placeable area, and pads only
+# raise it, so the tree's own count sets the target that every pad keeps to where it can.
+set placeable [expr {[$core_box dx] * [$core_box dy] / double($units) / $units}]
+foreach box $blocked {
+  lassign $box left bottom right top
+  set placeable [expr {$placeable - ($right - $left) * ($top - $bottom)}]
+}
+set pad_target [expr {int(floor(2.0 * $clock_cells * 100 / $placeable))}]
+set pads_over 0
+puts "cts_top: $clock_cells clock buffers before the balance, [format %.0f $placeable] um2 placeable, pads kept to $pad_target a square"
+
+# The rows stop short of the macros, and a pad set down off the rows would be moved by
+# the legalizer to wherever there is room.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($units)}]
+array set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set index [expr {round(([$box yMin] - [$core_box yMin]) / double($units) / $row_height)}]
+  lappend row_spans($index) [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}] [$row getOrient]]
+}
+
+# Each pad takes a free legal site and is made FIRM, as the tree's buffers are, so that
+# the legalizer leaves it in the square where it was counted.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($units)}]
+array set occupied {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set first [expr {round(([$box yMin] - [$core_box yMin]) / double($units) / $row_height)}]
+  set last [expr {round(([$box yMax] - [$core_box yMin]) / double($units) / $row_height)}]
+  for {set index $first} {$index < $last} {incr index} {
+    lappend occupied($index) [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+  }
+}
+set fence_boxes {}
+foreach group [$block getGroups] {
+  if {[$group getRegion] ne "NULL"} {
+    foreach box [[$group getRegion] getBoundaries] {
+      lappend fence_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+    }
+  }
+}
+
+proc site_free {index left right} {
+  global row_spans occupied fence_boxes core_y row_height
+  if {![info exists row_spans($index)]} {
+    return 0
+  }
+  set in_row 0
+  foreach span $row_spans($index) {
+    if {[lindex $span 0] <= $left + 1e-6 && $right <= [lindex $span 1] + 1e-6} {
+      set in_row 1
+    }
+  }
+  if {!$in_row} {
+    return 0
+  }
+  set bottom [expr {$core_y + $index * $row_height}]
+  set top [expr {$bottom + $row_height}]
+  foreach box $fence_boxes {
+    lassign $box x0 y0 x1 y1
+    set inside [expr {$x0 <= $left + 1e-6 && $right <= $x1 + 1e-6 && $y0 <= $bottom + 1e-6 && $top <= $y1 + 1e-6}]
+    set apart [expr {$right <= $x0 + 1e-6 || $left >= $x1 - 1e-6 || $top <= $y0 + 1e-6 || $bottom >= $y1 - 1e-6}]
+    if {!$inside && !$apart} {
+      return 0
+    }
+  }
+  if {[info exists occupied($index)]} {
+    foreach span $occupied($index) {
+      if {[lindex $span 0] < $right - 1e-6 && [lindex $span 1] > $left + 1e-6} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc legal_site {point width} {
+  global core_x core_y row_height site_width
+  lassign $point x y
+  set index [expr {int(($y - $core_y) / $row_height)}]
+  set left [expr {$core_x + round(($x - $width / 2 - $core_x) / $site_width) * $site_width}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9} {
+    set x0 [expr {$left + $step * $site_width}]
+    if {[site_free $index $x0 [expr {$x0 + $width}]]} {
+      return [list $x0 $index]
+    }
+  }
+  return {}
+}
+
 proc open_spot {point} {
-  global blocked core_box units
+  global blocked core_box units row_spans row_height core_y
   lassign $point x y
   if {$x < [$core_box xMin] / double($units) + 1 || $x > [$core_box xMax] / double($units) - 1 ||
       $y < [$core_box yMin] / double($units) + 1 || $y > [$core_box yMax] / double($units) - 1} {
+    return 0
+  }
+  set index [expr {int(($y - $core_y) / $row_height)}]
+  if {![info exists row_spans($index)]} {
+    return 0
+  }
+  set on_row 0
+  foreach span $row_spans($index) {
+    if {$x > [lindex $span 0] + 1 && $x < [lindex $span 1] - 1} {
+      set on_row 1
+    }
+  }
+  if {!$on_row} {
     return 0
   }
   foreach box $blocked {
@@ -169,52 +309,101 @@ proc open_spot {point} {
 }
 
 proc crowd {point} {
-  global spaced
-  lassign $point x y
-  set count 0
-  foreach other $spaced {
-    if {abs([lindex $other 0] - $x) < 5 && abs([lindex $other 1] - $y) < 5} {
-      incr count
+  global squares
+  set fullest 0
+  foreach origin [window_origins $point] {
+    if {[info exists squares($origin)] && $squares($origin) > $fullest} {
+      set fullest $squares($origin)
     }
   }
-  return $count
+  return $fullest
 }
 
-proc add_pads {pin count} {
-  global block units clock_pad_buffer pad_count spaced clock_pad_offset_um
+proc add_pads {pin count {optional 0}} {
+  global block units clock_pad_buffer pad_count clock_pad_offset_um clock_pad_reach_um pad_target pads_over row_spans core_y row_height
   set net [get_nets -of_objects $pin]
   set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]]
   set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [spot $driver] x0 y0
   lassign [spot $load] x1 y1
+  set width [expr {[[[ord::get_db] findMaster $clock_pad_buffer] getWidth] / double($units)}]
   set step [expr {$clock_pad_offset_um / 2.0}]
+  set wide [expr {int($clock_pad_reach_um)}]
   for {set k 1} {$k <= $count} {incr k} {
+    # Spots on the line or up to the offset aside, then, where the line is full, up to
+    # twice the offset around its midpoint, emptiest square first.
     set shares [expr {$count > 1 ? [list [expr {double($k) / ($count + 1)}]] : {0.5 0.35 0.65 0.2 0.8}}]
-    set best_score {}
+    set spots {}
     foreach share $shares {
       foreach dx [list 0 -$step $step -$clock_pad_offset_um $clock_pad_offset_um] {
         foreach dy [list 0 -$step $step -$clock_pad_offset_um $clock_pad_offset_um] {
-          set point [list [expr {$x0 + $share * ($x1 - $x0) + $dx}] [expr {$y0 + $share * ($y1 - $y0) + $dy}]]
-          if {![open_spot $point]} {
-            continue
-          }
-          set score [list [crowd $point] [expr {abs($dx) + abs($dy)}]]
-          if {$best_score eq {} || [lindex $score 0] < [lindex $best_score 0] ||
-              [lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1]} {
-            set best_score $score
-            set best $point
-          }
+          lappend spots [list [expr {$x0 + $share * ($x1 - $x0) + $dx}] [expr {$y0 + $share * ($y1 - $y0) + $dy}]] \
+            [expr {abs($dx) + abs($dy)}]
         }
       }
     }
-    if {$best_score eq {}} {
-      set best [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    for {set dx -$wide} {$dx <= $wide} {incr dx} {
+      for {set dy -$wide} {$dy <= $wide} {incr dy} {
+        lappend spots [list [expr {($x0 + $x1) / 2.0 + $dx}] [expr {($y0 + $y1) / 2.0 + $dy}]] \
+          [expr {$wide + abs($dx) + abs($dy)}]
+      }
     }
-    lappend spaced $best
+    set scored {}
+    foreach {point away} $spots {
+      if {[open_spot $point]} {
+        lappend scored [list [crowd $point] $away $point]
+      }
+    }
+    # A legal site can stand in the next 1 um bin, so its own centre is counted.
+    set site {}
+    set fullest {}
+    foreach candidate [lsort -index 0 -integer [lsort -index 1 -real $scored]] {
+      if {$fullest ne {} && [lindex $candidate 0] > $fullest} {
+        break
+      }
+      set found [legal_site [lindex $candidate 2] $width]
+      if {$found eq {}} {
+        continue
+      }
+      lassign $found left index
+      set here [crowd [list [expr {$left + $width / 2.0}] [expr {$core_y + ($index + 0.5) * $row_height}]]]
+      if {$fullest eq {} || $here < $fullest} {
+        set site $found
+        set fullest $here
+        set chosen $candidate
+      }
+      if {$here <= [lindex $candidate 0]} {
+        break
+      }
+    }
+    if {$site ne {}} {
+      set candidate $chosen
+    }
+    if {$site ne {} && $fullest >= $pad_target} {
+      if {$optional} {
+        return [expr {$k - 1}]
+      }
+      incr pads_over
+      puts "cts_top: [format {pad for %s at (%.1f, %.1f) um in a square of %d} [get_full_name $pin] {*}[lindex $candidate 2] $fullest]"
+    }
+    set best [expr {$site ne {} ? [lindex $candidate 2] : [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]}]
     set name clock_pad$pad_count
     incr pad_count
     insert_buffer -buffer_cell $clock_pad_buffer -load_pins [list $pin] -location $best -buffer_name $name -net_name $name
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+    if {$site ne {}} {
+      lassign $site left index
+      foreach span $row_spans($index) {
+        if {[lindex $span 0] <= $left + 1e-6 && $left + $width <= [lindex $span 1] + 1e-6} {
+          $inst setOrient [lindex $span 2]
+        }
+      }
+      $inst setLocation [expr {round($left * $units)}] [expr {round(($core_y + $index * $row_height) * $units)}]
+      $inst setPlacementStatus FIRM
+      lappend ::occupied($index) [list $left [expr {$left + $width}]]
+    }
+    set best [spot $inst]
+    count_spot $best
     set x [expr {round([lindex $best 0] * $units)}]
     set y [expr {round([lindex $best 1] * $units)}]
     foreach group [$block getGroups] {
@@ -228,19 +417,22 @@ proc add_pads {pin count} {
       }
     }
   }
+  return $count
 }
 
 # BALANCE
 # From the lowest drivers up, every child of a driver whose sinks arrive earlier than
 # those of its latest child, by more than the balance setting, gets pad buffers in front
-# of it. The setting is half a pad's delay, so one pad is added for each two settings of
-# lag, and the tree is surveyed again after each round. An optional target holds the
-# root's sinks back to a time set from outside the tree.
-# A pad can be slower than two settings, and its branch then overtakes the child that
-# was latest. That child is never padded afterwards, because otherwise pads alternated
-# between siblings for every round (seven branches of one driver took four pads each).
+# of it, one for each pad delay of lag, rounded. The tree is surveyed again after each
+# round. An optional target holds the root's sinks back to a time set from outside the
+# tree.
+# A pad can be slower than the lag, and its branch then overtakes the child that was
+# latest. Below the root that child is never padded afterwards, because otherwise pads
+# alternated between siblings for every round (seven branches of one driver took four
+# pads each). At the root it may be, since the partitions hang there and an overshoot of
+# one pad put them 44 ps before the registers.
 proc balance {root {target -inf}} {
-  global children height clock_balance_ps
+  global children height clock_balance_ps clock_pad_ps clock_optional_pad_ps
   set pads 0
   set kept {}
   set sinks [survey [get_cells $root]]
@@ -265,11 +457,15 @@ proc balance {root {target -inf}} {
         }
         foreach load $loads {
           set lag [expr {$latest - [mean_time [lindex $load 1]]}]
-          if {$lag > $clock_balance_ps && [get_full_name [lindex $load 0]] ne [dict get $kept $name]} {
-            set count [expr {max(1, int($lag / (2 * $clock_balance_ps)))}]
-            add_pads [lindex $load 0] $count
-            incr pads $count
-            incr changed
+          if {$lag > $clock_balance_ps && ($name eq $root || [get_full_name [lindex $load 0]] ne [dict get $kept $name])} {
+            # A single pad for a lag well under a pad's delay gains little, and it is
+            # left out where every spot on its line is at the density target.
+            set count [expr {max(1, int(round($lag / $clock_pad_ps)))}]
+            set added [add_pads [lindex $load 0] $count [expr {$lag < $clock_optional_pad_ps}]]
+            incr pads $added
+            if {$added} {
+              incr changed
+            }
           }
         }
       }
@@ -297,7 +493,7 @@ proc balance {root {target -inf}} {
 set core_mean [balance clk_core_root]
 balance clk_cfg_root $core_mean
 balance tck_root
-puts "cts_top: $pad_count pad buffers"
+puts "cts_top: $pad_count pad buffers, $pads_over of them in a square at the target of $pad_target"
 
 # Port budgets count from the tree's mean arrival once it exists, so the SDC is read again.
 detailed_placement

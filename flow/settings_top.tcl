@@ -72,22 +72,33 @@ set swap_setup_margin_ps 3
 set swap_hold_margin_ps 2
 
 # CLOCK TREE
-# Leaves stand on a 5 um lattice, where a 10 um square holds at most four of them. The
-# balance step is half the delay of one pad buffer at SS.
+# Leaves stand on a 5 um lattice, where a 10 um square holds at most four of them.
 set clock_leaf_pitch_um {clk_core 5.0 clk_cfg 10.0 tck 10.0}
 # A clk_cfg leaf over the AXI slave's job table drove 60 registers on a BUFx16f at 60.5 ps
-# of slew at TT. No leaf takes more than 30, and the worst clock pin then reads 31.1 ps.
-set clock_leaf_sinks 30
-set clock_buffer_loads_ff {BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 25 BUFx12_ASAP7_75t_L 45 BUFx16f_ASAP7_75t_L 80}
+# of slew at TT. No leaf takes more than 40. At 30, two lattice tiles at the east end
+# with 31 and 32 registers were split, and their four leaves stood in one square.
+set clock_leaf_sinks 40
+# Each driver is sized for about 28 ps at SS whatever its load (BUFx4 at 3 fF, BUFx8 at
+# 7 fF, BUFx12 at 14 fF), so that a leaf of one register no longer runs 13 ps ahead of a
+# leaf of fifteen and needs no pad.
+set clock_buffer_loads_ff {BUFx4_ASAP7_75t_L 3 BUFx8_ASAP7_75t_L 7 BUFx12_ASAP7_75t_L 14 BUFx16f_ASAP7_75t_L 80}
 set clock_tree_fanout 8
 set clock_branch_fanout 2
 set clock_group_span_um 40
 set clock_segment_um 100
-set clock_buffer_gap_um 5
+# The band holds 95% of the clock buffers on 68% of the placeable area, so a square there
+# may hold only about 1.4 times the band's own mean. A driver may therefore stand up to
+# 20 um from its children's centre, which adds a few ps of wire.
+set clock_spread_um 20
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_gate_sinks 12
 set clock_gate_span_um 20
+# A pad is one BUFx4 of about 30 ps at SS. A lag over 15 ps gets a pad, except that a lag
+# under 22 ps is left where no site below the density target is in reach.
 set clock_pad_buffer BUFx4_ASAP7_75t_L
-set clock_pad_offset_um 0
+set clock_pad_offset_um 5
+set clock_pad_reach_um 20
+set clock_pad_ps 30
 set clock_balance_ps 15
+set clock_optional_pad_ps 22
