@@ -766,8 +766,19 @@ clock-tree path values. The top's whole clk_core tree, its port registers includ
 balanced to one latency, with each partition clock pin earlier by that middle value, so
 the top's registers and the partitions' port registers share one arrival. clk_cfg is
 balanced to the same arrival. Each region of the top has its own feed from the root, and
-the port registers of each die edge have leaves of their own, so that the port skew
-stays under 50 ps.
+the balance alone holds the port registers within the 50 ps of port skew.
+
+The density rule is tightest in the top's band, which holds about 95% of the top's clock
+buffers on 68% of its placeable area. Twice the level's mean therefore allows a square
+in the band only about 1.4 times the band's own mean, and leaves on a 5 um lattice
+already fill four places in every square over dense logic. The tree builder keeps the
+rule's own count of every square. Leaves stand on the lattice (10 um for clk_cfg and
+tck), one for each tile's registers, port registers included, with at most 40 registers
+to a leaf. Every buffer above the leaves takes the free legal site within 20 um of its
+children's centre whose fullest square holds the fewest, and every clock buffer is FIRM,
+so the legalizer keeps it in the square where it was counted. Drivers are sized for
+about 28 ps at SS whatever their load, so the balance needs few pads, and the pads also
+take the emptiest legal sites in reach.
 
 Inside the partition, every clock gate drives its registers directly. A gate with more
 than 12 registers is cloned (ICGx8DC copies), and each copy stands at the centre of its

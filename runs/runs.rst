@@ -70,6 +70,18 @@ top 40, ECO slew margin    sign-off         +5.2      0.00        +7.8       0  
 top 41, fence buffers      sign-off         +14.0     0.00        +4.0       0         0      6,048
 release 4, top             sign-off         +10.6     0.00        +3.9       0         0      6,058
 top 42, pad offset 5 um    clock tree       -7.4      -0.01       +9.1       n/a       n/a    n/a
+top 43a, counted squares   clock tree       -1.7      -0.00       +9.9       n/a       n/a    n/a
+top 43b, four branches     clock tree       -13.8     -0.02       +9.9       n/a       n/a    n/a
+top 43c, level 1 of 12     clock tree       -13.8     -0.02       +9.9       n/a       n/a    n/a
+top 43f, spread, repair    clock tree       -26.4     -0.06       +9.6       n/a       n/a    n/a
+top 43g, FIRM sites        tree (stopped)   n/a       n/a         n/a        n/a       n/a    n/a
+top 43h, fence edges       clock tree       -33.4     -0.08       +9.9       n/a       n/a    n/a
+top 43i, equal delay       clock tree       -17.8     -0.03       +9.7       n/a       n/a    n/a
+top 43j, step 20 ps        clock tree       -20.8     -0.03       +9.7       n/a       n/a    n/a
+top 43k, FIRM pads         clock tree       -24.3     -0.04       +9.7       n/a       n/a    n/a
+top 43l, root pads         clock tree       -29.5     -0.05       +9.7       n/a       n/a    n/a
+top 43m, pad reach 20 um   clock tree       -26.5     -0.04       +9.7       n/a       n/a    n/a
+top 43n, site centres      clock tree       -15.8     -0.03       +9.7       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -100,6 +112,10 @@ Top runs 36a to 36l are the clock-buffer density trials in ``top_cts``, on relea
 2's placement, and top run 42 is one more, on release run 4's placement. Top run 36d was taken to global routing. Top run 36i is the only trial that
 passes the density check, and it breaks the port-register skew. The flow keeps release run
 2's tree.
+Top runs 43a to 43n hold the tree to the density check's own count, on release run 4's
+placement (record ``top_cts``, last section). Top run 43n passes the check at the tree
+stage, 8 against 8.27, and is the flow's tree from commit e9893d5 on; 43g stopped in the
+stage's legalization check.
 Carrier runs 14 and 15 and top runs 37 to 39 took release run 2's detailed routes through
 the ECO stage on sign-off's parasitics (record ``signoff``, section ECO on sign-off's
 parasitics); carrier run 14 started at the tree's repair with the new hold margins. Their

@@ -490,3 +490,109 @@ cells there. The offset therefore does not reach the limit: the
 leaves of the port-edge tiles share the lattice with the band's own leaves, and the upper
 levels sit over both. The port-register skew also grew by 15 ps. The change stays out of
 the flow.
+
+Top runs 43a to 43n: a tree held to the density check's own count
+------------------------------------------------------------------
+
+Release run 4's tree fails the density check with 15 clock buffers in the worst square
+against 9.09. Before any pad the tree alone already reached 13, so the pads were only part
+of it. We counted the squares of release run 4's ``4_1_tree.odb`` and ``6_final.odb`` by
+class and found four causes.
+
+* The limit leaves the band little room. The band holds 95% of the top's clock buffers on
+  68% of the placeable area, so twice the level's mean is only about 1.4 times the band's
+  own mean. Leaves on the 5 um lattice already give four to a square, and the buffers
+  above them (300 drivers on clk_core alone) must fit in the rest.
+* Drivers above the leaves stood at their children's centres with only a 5 um gap to each
+  other, and the legalizer then moved many of them, some by 20 um: a driver set down in
+  the 4 um gap between the two SRAMs has no row under it.
+* Port registers had leaves of their own on the same lattice spots as their neighbours,
+  which doubled the leaves along the east edge (nine in one square).
+* A leaf of one register ran 13 ps ahead of a leaf of fifteen on the same BUFx4, so most
+  level-1 drivers padded six of their eight children (release run 4's 61 pads, of which
+  30 sat in front of level-1 loads).
+
+Changes, in the order tried:
+
+* The tree builder keeps the check's own count of every 10 um square on 1 um steps. All
+  leaves of all clocks are placed before any driver, and each driver takes the spot within
+  ``clock_spread_um`` whose fullest square holds the fewest (runs 43a to 43c). The first
+  count also counted the clock-gate copies, which the check does not, and drew drivers
+  into the few squares without gates; the count near the core's top edge took squares
+  that the check does not have.
+* Port registers share the lattice leaves (43a on). ``clock_leaf_sinks`` went from 30 to
+  40, since only two tiles at the east end held 31 and 32 registers, and their split
+  leaves put four in one square.
+* Every clock buffer takes a free legal site in the rows and is FIRM (43g on), so the
+  legalizer and the repairs leave it where it was counted. A leaf stays in its lattice
+  point's 1 um bin. A repair pass then clears each square over the tree's share of the
+  limit. The trunk to the partitions keeps its line, since its arms must stay equal.
+* Drivers are sized for about 28 ps at SS whatever their load (43i on), which took the
+  pads from 78 to 20 at a balance step of 15 ps.
+* Pads take FIRM legal sites as well, at the emptiest square on or beside their line, and
+  up to 20 um from the line where the line is full (43k on). A pad for a lag under 22 ps
+  is left out where no site below the target is in reach.
+* The root may pad a child that overshot (43l on). In 43k one pad too many on the
+  registers' side put the partitions 44 ps before the register mean.
+
+All runs start from release run 4's ``3_place.odb`` and its partition views, run the tree
+and cts stages with 4 threads in a scratch folder, and read the density check on
+``4_cts.odb``. Slack is on estimated parasitics.
+
+======  ==========================================  ===========  =====  ===========  ===========  =========
+Run     Change                                      Worst        Pads   Port skew    Partition    WNS SS
+                                                    (limit)             SS (ps)      offset (ps)  (ps)
+======  ==========================================  ===========  =====  ===========  ===========  =========
+43a     leaves first, drivers to the emptiest       14 (8.56)    55     27.2         19.8         -1.7
+        square within 6 um, shared port leaves
+43b     43a, four branches a driver                 13 (7.80)    80     42.3         17.9         -13.8
+43c     43b, level 1 of twelve                      13 (7.75)    76     42.3         17.9         -13.8
+43f     spread 20 um, gate copies left out of the   9 (8.20)     16     28.0         43.7         -26.4
+        count, 40 registers a leaf, repair pass,
+        pads at the emptiest square, step 20 ps
+43g     43f on legal FIRM sites, step 15 ps         stopped      83     n/a          n/a          n/a
+43h     43g, fence edges kept, trunk on its line,   9 (8.20)     14     42.1         17.5         -33.4
+        step 20 ps
+43i     43h, drivers sized for equal delay,         9 (8.24)     20     30.2         16.2         -17.8
+        step 15 ps
+43j     43i, step 20 ps                             10 (8.23)    19     21.4         25.9         -20.8
+43k     43i, pads on FIRM legal sites               9 (8.27)     23     19.8         44.8         -24.3
+43l     43k, the root may pad its latest child      9 (8.28)     24     19.7         15.0         -29.5
+43m     43l, pads up to 20 um from the line         9 (8.23)     19     18.6         16.7         -26.5
+43n     43m, each site counted at its own centre    8 (8.27)     22     21.1         13.0         -15.8
+======  ==========================================  ===========  =====  ===========  ===========  =========
+
+Runs 43d and 43e ran while their scripts were being changed, so their figures mix two
+versions and are left out. Run 43g stopped in the stage's legalization check,
+``[WARNING DPL-0008] Region placement check failed (1). clk_core_leaf249``: the leaf's
+site lay across the top edge of the ``car3_inputs`` fence, because the fence test read only
+the row's centre. Runs 43h to 43m failed by one buffer: in 43m three pads placed one after
+another each saw a square below the target at their candidate point, but the legal site
+half a micron away fell into the next bin. The flow keeps run 43n (commit e9893d5).
+
+Tool lines of run 43n::
+
+   clock_tree_top: 789 clock buffers, target 8 a square, 1 moves, fullest square 8, 0 buffers left to the legalizer
+   cts_top: 789 clock buffers before the balance, 19613 um2 placeable, pads kept to 8 a square
+   cts_top: clk_core_root balanced with 16 pads, sinks at 452.4 ps on average
+   cts_top: clk_cfg_root balanced with 6 pads, sinks at 460.7 ps on average
+   cts_top: 22 pad buffers, 0 of them in a square at the target of 8
+   CLOCK_DENSITY PASS iqt_top: worst 10 um square at (47.1, 198.1)-(57.1, 208.1) um holds 8 clock buffers and inverters, limit 8.27 = 2 x mean 4.13 per square (811 cells, ...)
+
+==========================  =========================  ================================
+Figure (``4_cts.odb``)      release run 4              top run 43n
+==========================  =========================  ================================
+worst square (limit)        15 (9.09)                  8 (8.27)
+clock buffers, pads         891, 61                    811, 22
+clk_core registers at SS    418.7 (372.7 to 448.0) ps  452.4 (432.6 to 473.6) ps
+partition offset, SS / FF   -18.5 / +8.7 ps            -7.2 to +5.6 / +10.3 to +13.0 ps
+port skew, SS               22.0 ps                    21.1 ps
+setup WNS / TNS, estimated  -16.8 / -24.1 ps           -15.8 / -25.9 ps
+hold, estimated             +9.8 ps                    +9.7 ps
+==========================  =========================  ================================
+
+The margin is one buffer: the tree fills most of the band's squares to 8, and the limit
+is 8.27. The counted cells keep their sites through the later stages, since they are
+FIRM, but any new buffer on a clock net after the tree would count against that margin.
+The registers' mean clock arrival at SS grew by 34 ps, so the 5% derate on the tree costs
+about 2 ps more on each path, and their spread narrowed from 75 to 41 ps.
