@@ -238,12 +238,16 @@ def place(inst, point):
 
 
 def spread_site(point, width):
-    """The legal site within the spread whose fullest square holds the fewest clock
-    buffers, nearest first, as (fullest, distance, left edge, row), or None."""
+    """The legal site within the spread and in the point's own region whose fullest
+    square holds the fewest clock buffers, nearest first, as (fullest, distance, left
+    edge, row), or None. A band driver set below the band was taken into the margin's
+    subtree, and its registers were fed down the channel and back."""
     reach = int(spread)
+    home = region(point)
     spots = [(point[0] + dx, point[1] + dy) for dx in range(-reach, reach + 1)
              for dy in range(-reach, reach + 1) if abs(dx) + abs(dy) <= spread]
-    scored = sorted((fullest(spot), distance(spot, point), spot) for spot in spots if free(spot))
+    scored = sorted((fullest(spot), distance(spot, point), spot) for spot in spots
+                    if free(spot) and region(spot) == home)
     best = None
     for score, away, spot in scored:
         if best is not None and score > best[0]:
@@ -310,6 +314,9 @@ def add_buffer(name, cell, point, leaf=False):
         site = nearest_site(point, width)
     else:
         site = leaf_site(point, width) if leaf else spread_site(point, width)
+    if site is None:
+        # A repeater on a feed line over a partition goes to the nearest free site.
+        site = nearest_site(clear_spot(point), width)
     inst = odb.dbInst_create(block, cell, name)
     if site is None:
         place(inst, point)
@@ -627,7 +634,8 @@ for clock in clocks:
 # none is left or none can move.
 placeable = (core[2] - core[0]) * (core[3] - core[1]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros)
 # The map is counted again from the database, so that buffers and inverters that were on
-# the clock nets before the tree (the TAP's inverted tck, say) count as well.
+# the clock nets before the tree (the TAP's inverted tck, say) count as well. They are
+# made FIRM like the rest, so that no later legalization moves them into a full square.
 squares = [[0] * bins_x for _ in range(bins_y)]
 cells = 0
 for inst in block.getInsts():
@@ -635,6 +643,8 @@ for inst in block.getInsts():
             iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms()):
         count(centre(box_um(inst.getBBox())))
         cells += 1
+        if inst.getPlacementStatus() == "PLACED" and inst.getName() not in off_site:
+            inst.setPlacementStatus("FIRM")
 target = math.floor(2 * cells * WINDOW ** 2 / placeable)
 stuck = set()
 moves = 0
