@@ -456,3 +456,67 @@ partitions' port registers, so it must be read again on the flat netlists of the
 top run. The channel blockage during global placement and the global router's layers
 were added to the plan after this review and were reviewed in cases C7 and C8 and the
 last three cases found sound.
+
+Review of the top's density tree
+--------------------------------
+
+The top's tree was changed after release run 4 so that it meets the clock-buffer
+density rule (the plan's Clock section and the run record of the top's trees, top runs
+43a to 43o). The changed plan and the stage scripts were reviewed by a reviewer who had
+no part in the change, from the requirements, the plan and the databases of top run 43n
+read with OpenDB and OpenSTA.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The tree is held to the check's squares, which step by 1 um from the core's
+       corner, and not to a square at any position. A leaf may stand anywhere in its
+       lattice point's 1 um bin, so leaves two lattice steps apart can be 9.0 to 11.0 um
+       apart, and one square can hold 3 x 3 of them. In top run 43n the square from
+       (128.63, 213.71) to (138.63, 223.71) um holds 13 clock buffers against the limit
+       of 8.27, where the check reads 8. Release run 4 held 17 at any position against
+       15 in the check.
+     - high
+     - None in this release. The plan judges the rule on squares stepped by 1 um, as
+       density rules are judged on a window and a step. At any position a uniform
+       spread of the band's 5.75 buffers per 100 um2 needs every clock cell on slots
+       of about 5.0 x 2.7 um (eight a square), which the tree does not do. The
+       partition reads 6 against 5.20 at any position as well.
+     - Count at any position on the final placement of release run 6, given in the
+       run record of the top's trees
+   * - K2
+     - A band driver set on a spread site below the partitions' top edge is filed under
+       another region's feed. ``clk_core_level3_0`` at (3.6, 174.0) um and
+       ``level4_18`` at (3.8, 148.6) um joined the margin's subtree, and 184 band
+       registers took their clock down the channel and about 114 um back up. The worst
+       setup path (``u_solver.mul_recip[3]`` to ``u_solver.part[41]``, 26 um apart)
+       launched at 496.0 ps against a capture at 426.4 ps with 5.4 ps of common path,
+       -15.8 ps at SS.
+     - high
+     - A driver takes sites only in its own region (commit 2685eb0).
+     - Top run 43o: setup -3.5 ps at the tree stage, and the density check at 8
+       against 8.20
+   * - K3
+     - The FIRM rule covered only the cells that the tree builder creates. The TAP's
+       inverter on tck (``_38660_``, INVx1 at (45.23, 213.44) um) is counted by the check
+       but was left PLACED, and a move of 2 um to the north-east by any later
+       legalization puts it in squares that already hold 8.
+     - medium
+     - Every counted repeater that stands on a legal site is made FIRM (commit 2685eb0).
+     - Density check on the final placement of release run 6
+
+The reviewer found these sound: clock slew at every clock-network load pin, at most
+55.4 ps at SS and 50.4 ps at TT on placement parasitics against 60 ps; port registers
+within 21.1 ps of their clock's mean at SS and FF against 50 ps; the partition pins
+within -7.2 to +13.0 ps of the register mean; the sized drivers at 22.0 to 33.8 ps a
+stage at SS; no tree cell resized or moved between the tree and cts stages; and release
+run 4's count of clock cells kept from the tree to the final database. Routed
+parasitics, port skew at TT, the shift and bist modes and the later stages on a FIRM
+tree were not reviewed.

@@ -82,6 +82,7 @@ top 43k, FIRM pads         clock tree       -24.3     -0.04       +9.7       n/a
 top 43l, root pads         clock tree       -29.5     -0.05       +9.7       n/a       n/a    n/a
 top 43m, pad reach 20 um   clock tree       -26.5     -0.04       +9.7       n/a       n/a    n/a
 top 43n, site centres      clock tree       -15.8     -0.03       +9.7       n/a       n/a    n/a
+top 43o, own regions       clock tree       -3.5      -0.01       +9.5       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -112,10 +113,10 @@ Top runs 36a to 36l are the clock-buffer density trials in ``top_cts``, on relea
 2's placement, and top run 42 is one more, on release run 4's placement. Top run 36d was taken to global routing. Top run 36i is the only trial that
 passes the density check, and it breaks the port-register skew. The flow keeps release run
 2's tree.
-Top runs 43a to 43n hold the tree to the density check's own count, on release run 4's
-placement (record ``top_cts``, last section). Top run 43n passes the check at the tree
-stage, 8 against 8.27, and is the flow's tree from commit e9893d5 on; 43g stopped in the
-stage's legalization check.
+Top runs 43a to 43o hold the tree to the density check's own count, on release run 4's
+placement (record ``top_cts``, last section). Top runs 43n and 43o pass the check at the
+tree stage (8 against 8.27 and 8.20), and 43o is the flow's tree from commit 2685eb0 on.
+Top run 43g stopped in the stage's legalization check.
 Carrier runs 14 and 15 and top runs 37 to 39 took release run 2's detailed routes through
 the ECO stage on sign-off's parasitics (record ``signoff``, section ECO on sign-off's
 parasitics); carrier run 14 started at the tree's repair with the new hold margins. Their

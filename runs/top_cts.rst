@@ -560,6 +560,8 @@ Run     Change                                      Worst        Pads   Port ske
 43l     43k, the root may pad its latest child      9 (8.28)     24     19.7         15.0         -29.5
 43m     43l, pads up to 20 um from the line         9 (8.23)     19     18.6         16.7         -26.5
 43n     43m, each site counted at its own centre    8 (8.27)     22     21.1         13.0         -15.8
+43o     43n, drivers kept to their own region,      8 (8.20)     24     23.9         18.0         -3.5
+        the TAP's tck inverter FIRM
 ======  ==========================================  ===========  =====  ===========  ===========  =========
 
 Runs 43d and 43e ran while their scripts were being changed, so their figures mix two
@@ -568,9 +570,23 @@ versions and are left out. Run 43g stopped in the stage's legalization check,
 site lay across the top edge of the ``car3_inputs`` fence, because the fence test read only
 the row's centre. Runs 43h to 43m failed by one buffer: in 43m three pads placed one after
 another each saw a square below the target at their candidate point, but the legal site
-half a micron away fell into the next bin. The flow keeps run 43n (commit e9893d5).
+half a micron away fell into the next bin. Run 43n went into commit e9893d5.
 
-Tool lines of run 43n::
+A review of the changed plan (review cases K1 to K3) then found that 43n's spread let two
+band drivers stand below the band, at (3.6, 174.0) and (3.8, 148.6) um, where the tree
+builder filed them under the margin's feed. 184 band registers were then clocked down the
+channel and back, and the worst setup path launched 70 ps after its capture with 5.4 ps of
+common path. Run 43o keeps every driver in its own region and makes the TAP's inverter on
+tck, which the check counts, FIRM as well. It is the flow's tree from commit 2685eb0 on::
+
+   clock_tree_top: 780 clock buffers, target 7 a square, 14 moves, fullest square 8, 0 buffers left to the legalizer
+   cts_top: 24 pad buffers, 13 of them in a square at the target of 7
+   CLOCK_DENSITY PASS iqt_top: worst 10 um square at (120.1, 179.1)-(130.1, 189.1) um holds 8 clock buffers and inverters, limit 8.20 = 2 x mean 4.10 per square (804 cells, ...)
+
+The tree's own share of the limit is 7.95 here, so its target is 7, and the pads, which
+raise the limit to 8.20, may stand in squares of 7.
+
+Tool lines of run 43n, the first to pass::
 
    clock_tree_top: 789 clock buffers, target 8 a square, 1 moves, fullest square 8, 0 buffers left to the legalizer
    cts_top: 789 clock buffers before the balance, 19613 um2 placeable, pads kept to 8 a square
@@ -592,7 +608,12 @@ hold, estimated             +9.8 ps                    +9.7 ps
 ==========================  =========================  ================================
 
 The margin is one buffer: the tree fills most of the band's squares to 8, and the limit
-is 8.27. The counted cells keep their sites through the later stages, since they are
+is 8.27 (8.20 in 43o). The counted cells keep their sites through the later stages, since they are
 FIRM, but any new buffer on a clock net after the tree would count against that margin.
 The registers' mean clock arrival at SS grew by 34 ps, so the 5% derate on the tree costs
 about 2 ps more on each path, and their spread narrowed from 75 to 41 ps.
+
+The check counts squares stepped by 1 um from the core's corner. A square at any other
+position can hold more (review case K1): 12 on run 43o's ``4_cts.odb`` and 6 on the
+partition of release run 4 (limit 5.20), read with a probe script outside the
+repository. The tree is not held to that reading.
