@@ -87,8 +87,90 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   }
   repair_design -slew_margin $slew_margin
 }
+# USEFUL SKEW
+# A path under the setup margin into a register clocked from a lattice leaf moves that
+# register's clock pin to the leaf within reach that leaves it the most setup, in and
+# out, after the hold buffers that its inputs will then need. Every leaf of a clock
+# carries the same ungated clock, so the move changes no function. It runs ahead of the
+# repairs, which then mend the hold, and both leaf nets are routed again below.
+set skew_nets {}
+if {[info exists eco_skew_reach_um]} {
+  set units [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_core_leaf\d+$} [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend leaves [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+    }
+  }
+  proc register_slacks {register} {
+    set setup inf
+    set hold inf
+    foreach pin [get_pins -of_objects $register -filter "direction==input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    foreach pin [get_pins -of_objects $register -filter "direction==output"] {
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    return [list $setup $hold]
+  }
+  set moves 0
+  # Path ends do not outlive a netlist edit, so the endpoints are taken by name first.
+  set endpoints [lmap end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                             -slack_max $eco_setup] {get_full_name [$end pin]}]
+  foreach endpoint $endpoints {
+    set register [get_cells -of_objects [get_pins $endpoint]]
+    set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set home [$iterm getNet]
+    set driver [$home getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clk_core_leaf\d+$} [[$driver getInst] getName]]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    lassign [register_slacks $register] setup hold
+    set best [list [expr {min($setup, $eco_setup) - max(0, $eco_hold - $hold)}] $home $setup]
+    foreach leaf $leaves {
+      lassign $leaf inst leaf_x leaf_y
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq $home || abs($leaf_x - $x) + abs($leaf_y - $y) > $eco_skew_reach_um} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $net
+      lassign [register_slacks $register] trial_setup trial_hold
+      set score [expr {$trial_setup - max(0, $eco_hold - $trial_hold)}]
+      if {$score > [lindex $best 0] + 1} {
+        set best [list $score $net $trial_setup]
+      }
+      $iterm disconnect
+      $iterm connect $home
+    }
+    if {[lindex $best 1] ne $home} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      lappend skew_nets [$home getName] [[lindex $best 1] getName]
+      incr moves
+      puts "eco: [get_full_name $register] to [[lindex $best 1] getName], setup [format %.1f $setup] to [format %.1f [lindex $best 2]] ps"
+    }
+  }
+  puts "eco: $moves registers moved to another leaf"
+}
+
 repair_timing -hold -hold_margin $eco_hold -max_buffer_percent 5
 repair_timing -setup -setup_margin $eco_setup -max_passes 5
+
 
 set added {}
 set resized_cells 0
@@ -117,8 +199,11 @@ puts "eco: [llength $added] cells added, $resized_cells resized"
 # congestion, and the router could not repair the old wires around new guides.
 # Clock nets that the repair left alone keep their wires and guides, so that the clock
 # arrivals that the repair worked on stay as they were.
-if {[llength $added] + $resized_cells > 0} {
+if {[llength $added] + $resized_cells + [llength $skew_nets] > 0} {
   set touched {}
+  foreach name $skew_nets {
+    dict set touched $name 1
+  }
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {

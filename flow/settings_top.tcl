@@ -58,9 +58,14 @@ set eco_setup_margin_ps 10
 # slews up to 459 ps on their inputs, so the ECO repairs slew on the extraction first.
 set eco_repair_design 1
 # Release run 3's reroute left the scan-enable net into the statistics read's gate copies
-# (58 pins, a BUFx24 already in L) at 327 ps at FF against 320, so the ECO repairs slew
-# with 10% to spare.
-set eco_slew_margin_pct 10
+# (58 pins, a BUFx24 already in L) at 327 ps at FF against 320, and top run 44's left a
+# 117 um crossing over u_carrier2 (a BUFx2 in L) at 331 ps after a repair with 10% to
+# spare, so the ECO repairs slew with 20% to spare.
+set eco_slew_margin_pct 20
+# Top run 44 ended 9.6 ps short of setup on an adder chain from the projection's basis
+# register, all LVT already, whose launch and capture clocks part at the tree's eighth
+# level. The ECO may move such a capture register to a leaf up to 10 um away.
+set eco_skew_reach_um 10
 # Shift mode times the reset ports into their synchronizers with no input delay, and the
 # flow repairs func only, where both resets are asynchronous. Sign-off of top run 24 read
 # shift hold -21.6 ps at FF there, so each first stage gets four buffers ahead of it.
