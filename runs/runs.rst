@@ -83,6 +83,8 @@ top 43l, root pads         clock tree       -29.5     -0.05       +9.7       n/a
 top 43m, pad reach 20 um   clock tree       -26.5     -0.04       +9.7       n/a       n/a    n/a
 top 43n, site centres      clock tree       -15.8     -0.03       +9.7       n/a       n/a    n/a
 top 43o, own regions       clock tree       -3.5      -0.01       +9.5       n/a       n/a    n/a
+top 44, tree to sign-off   sign-off         -9.6      -0.01       +4.7       0         0      6,210
+top 45, register on leaf   ECO              +11.9     0.00        +5.1       0         0      n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -117,6 +119,9 @@ Top runs 43a to 43o hold the tree to the density check's own count, on release r
 placement (record ``top_cts``, last section). Top runs 43n and 43o pass the check at the
 tree stage (8 against 8.27 and 8.20), and 43o is the flow's tree from commit 2685eb0 on.
 Top run 43g stopped in the stage's legalization check.
+Top run 44 took top run 43o's tree to sign-off (record ``signoff``, section Top runs 44
+and 45), and top run 45 ran the ECO that moves a capture register to another leaf on top
+run 44's route; its figures are the flow's own, read from the SPEF after the ECO.
 Carrier runs 14 and 15 and top runs 37 to 39 took release run 2's detailed routes through
 the ECO stage on sign-off's parasitics (record ``signoff``, section ECO on sign-off's
 parasitics); carrier run 14 started at the tree's repair with the new hold margins. Their

@@ -400,3 +400,56 @@ partitions' port registers capture 46 to 127 ps before the top registers that la
 them, since the routed tree runs the band's registers later and the partition pins earlier
 than the tree stage's estimate. Top run 41 is not a clean rebuild: its partition and the
 top's synthesis and floorplan are copies of top run 40's, with their stamps rewritten.
+
+Top runs 44 and 45: the density-held tree to sign-off, and one register on another leaf
+-------------------------------------------------------------------------------------------
+
+Top run 44 took the tree of commit 2685eb0 (top run 43o) from release run 4's placement
+through routing, the ECO, the threshold swaps and sign-off, with 4 threads in a scratch
+checkout whose earlier stamps were rewritten by hand. Its partition is release run 4's.
+The density check passes on every stage's database from ``4_cts`` to ``6_final``, 8
+against 8.20, since every counted cell is FIRM. Sign-off fails on one setup path and one
+slew pin (``levels`` and ``record`` fail only because the partition's own sign-off was not
+run in that build)::
+
+   fail setup/func/SS: -0.009634 ns (at least 0), u_engine.u_project.basis_word[1]$_DFF_P_/QN to u_engine.u_project.front_ab[16]$_DFF_P_/D; 1 of 16092 endpoints miss
+   fail slew/func/SS: 1 pins over; worst place5408/A 0.3311 ns (at most 0.32)
+   FLAT_TIMING FAIL func/SS, bist/SS: setup slack -9.6 ps
+
+The path is an adder chain of 21 LVT cells, so the threshold swaps had nothing left to
+take. Its launch register hangs on a copy of the projection's basis gate and its capture
+register on ``clk_core_leaf274``, and their clocks part at ``clk_core_level8_0``, the
+second stage under the root. Routed, the launch side's ``level7_1`` and ``level6_2`` drive
+21.5 and 20.1 fF (70.8 and 65.2 ps) against 14.2 fF on the tree stage's estimate, so the
+launch clock arrives 67 ps after the capture clock at SS before the derate. The slew pin
+is the end of a 117 um crossing over ``u_carrier2`` driven by a BUFx2 in L, which the ECO's
+repair left at 288 ps or less and the reroute raised by 15%.
+
+Every lattice leaf of clk_core carries the same ungated clock, so a register may move to
+any of them without a change of function. The ECO now tries, for each path under its
+setup margin into a register on a lattice leaf, every leaf within ``eco_skew_reach_um``
+(10 um), scores each by the register's worst setup in and out less the hold buffers that
+its inputs would then need, and keeps the best. The repairs follow and mend the hold.
+Top run 45 ran that ECO (commit 604f506, slew margin still 10%) on top run 44's detailed
+route::
+
+   eco: u_engine.u_project.front_ab[16]$_DFF_P_ to clk_core_leaf260_net, setup -9.5 to 48.6 ps
+   eco: 1 registers moved to another leaf
+   vt_swap: before, setup 11.9 ps, hold 5.1 ps
+   vt_swap: 1 pins over the slew limit after 0 driver swaps
+
+==============================  ==============  ==============
+Figure (flow, on the SPEF)      top run 44      top run 45
+==============================  ==============  ==============
+setup at SS                     -9.6 ps         +11.9 ps
+hold at FF                      +4.7 ps         +5.1 ps
+pins over the slew limit        1 (331 ps)      1
+registers moved                 none            1
+detailed-route violations       0               0
+==============================  ==============  ==============
+
+The figure of 48.6 ps is the ECO's own estimate before the reroute, on a leaf net whose
+extraction no longer matched its pins. Top run 45 was not taken to sign-off, and the
+shift mode, which the ECO does not time, was not read on it. The slew pin is left to the
+ECO's slew margin, which commit 604f506 raises from 10% to 20%. Both changes are first
+judged by release run 7.
