@@ -327,6 +327,64 @@ top cells (standard)      39,542          39,475
 top clock density         15 (9.09)       15 (9.09)
 ========================  ==============  ==============
 
+Release run 5 (commit e9893d5)
+------------------------------
+
+Release run 5 started at 14:17:54 with the density-held tree of top run 43n and was
+stopped by hand in the partition's detailed routing at 14:32, when the review of the
+changed plan (review case K2) showed that the tree filed two band drivers under the
+margin's feed. Its build was deleted.
+
+Release run 6 (commit 2685eb0)
+------------------------------
+
+Release run 6 is the first clean rebuild with the density-held tree (top run 43o). It
+started at 14:33:11 and ended at 16:43:52 (2 h 11 min), and ``make`` exited 2.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition, synthesis to views           45.2 min    the same figures as release run 4
+top floorplan to placement              5.8 min
+top tree and cts stages                 3.2 min     804 clock cells, 24 pads
+top global route and repair             4.2 min     1,734 hold buffers
+top detailed route                      15.0 min    no violation
+top ECO (whole reroute)                 15.8 min    423 cells added, 1,304 clock nets kept
+top threshold swaps, finish, views      3.2 min     no swap left on the failing path
+sign-off, ``iqt_carrier``               7.9 min
+sign-off, ``iqt_top``                   19.2 min
+own checks                              11.0 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL iqt_top (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   fail setup/func/SS: -0.009634 ns (at least 0), u_engine.u_project.basis_word[1]$_DFF_P_/QN to u_engine.u_project.front_ab[16]$_DFF_P_/D; 1 of 16092 endpoints miss
+   fail slew/func/SS: 1 pins over; worst place5408/A 0.3311 ns (at most 0.32)
+   CLOCK_DENSITY PASS iqt_top: worst 10 um square at (120.1, 179.1)-(130.1, 189.1) um holds 8 clock buffers and inverters, limit 8.20 = 2 x mean 4.10 per square (804 cells, ...)
+   FLAT_TIMING FAIL func/SS, bist/SS: setup slack -9.6 ps
+   16 passed, 2 failed
+
+Every figure of the top repeats top run 44, which ran the same flow with 4 threads instead
+of 6, so the failing path and the slew pin were known an hour before the run ended (record
+``signoff``, section Top runs 44 and 45).
+
+======================================  ========  ===============================================
+Check                                   Result    Figure
+======================================  ========  ===============================================
+sign-off, ``iqt_carrier``               PASS      setup +27.7 ps, hold +11.5 ps
+sign-off, ``iqt_top``                   FAIL      setup -9.6 ps on one path, slew 331.1 ps on one
+                                                  pin; hold +4.7 ps
+clock density, partition                PASS      5 against 5.20 (199 cells)
+clock density, top                      PASS      8 against 8.20 at (120.1, 179.1) um (804 cells)
+flat timing                             FAIL      setup -9.6 ps (the same path)
+scan shift, MBIST, four-state           PASS      chains as in release run 4
+IR at 1.2 x, partition                  PASS      VDD 0.421%, VSS 0.538%
+IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.066%; sums 1.54% and 1.60%
+SLVT share and floorplan, both levels   PASS      0%; 7 of 7 each
+======================================  ========  ===============================================
+
 Idle cycles in the virus run
 ----------------------------
 

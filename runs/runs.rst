@@ -85,6 +85,7 @@ top 43n, site centres      clock tree       -15.8     -0.03       +9.7       n/a
 top 43o, own regions       clock tree       -3.5      -0.01       +9.5       n/a       n/a    n/a
 top 44, tree to sign-off   sign-off         -9.6      -0.01       +4.7       0         0      6,210
 top 45, register on leaf   ECO              +11.9     0.00        +5.1       0         0      n/a
+release 6, top             sign-off         -9.6      -0.01       +4.7       0         0      6,210
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
