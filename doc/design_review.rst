@@ -94,8 +94,9 @@ First review of the plan
      - A clock-buffer mean taken over the whole die made any square with one buffer fail.
      - medium
      - The top's mean is taken over its own placeable area.
-     - Clock-buffer density script on the final placement: the partition passes (2 buffers
-       in the worst square against 2.64, carrier run 12); the top fails, 19 against 9.85 (top run 11, open)
+     - Clock-buffer density script on the final placement: the partition passes (5 buffers
+       in the worst square against 5.20) and the top passes (8 against 8.20) in release
+       run 6; squares at any position are review case K1
    * - R12
      - The exchange counted six registers as five cycles.
      - low
@@ -269,9 +270,10 @@ revised plan.
      - The band holds most of the top's clock sinks, so dense register groups can put
        leaf buffers over twice the mean.
      - medium
-     - Cluster size and diameter limits on the top's tree; density checked on the first
-       tree.
-     - Clock-buffer density script on the top fails, 19 against 9.85 (top run 11, open)
+     - Leaves on a lattice, and every buffer above them on the legal site whose fullest
+       square holds the fewest (the plan's Clock section).
+     - Clock-buffer density script on the top's final placement: 8 against 8.20 in
+       release run 6 (top runs 43a to 43o)
 
 Review of the closure changes
 -----------------------------
