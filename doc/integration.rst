@@ -38,25 +38,25 @@ The bump positions are the ones the top's sign-off run of release run 4 used as 
 points. The SoC's bump map must place a bump of the same net at each of these centres,
 because the grid has no other entry.
 
-The block draws 161.7 mW at FF on the virus workload in the top's sign-off run of release
-run 4, and the IR report scales this to 193.7 mW at 1.2 times the dynamic power. Each
-partition counts with the 31.19 mW of its own sign-off run, and the SRAMs' power rests on
-their typical views and the 3 mW a macro of the sign-off configuration, so the figure is
-an estimate.
+The block draws 163.5 mW at FF on the virus workload in the top's sign-off run of release
+run 6, and the IR report of the same run scales this to 195.95 mW at 1.2 times the dynamic
+power. Sign-off counts each partition in the top's figure with the 31.19 mW of its own
+sign-off run, and the SRAMs' power rests on their typical views and the 3 mW a macro of the
+sign-off configuration, so the figure is an estimate.
 
-Static drop in release run 4 is given below for each level and rail at FF (0.77 V).
+Static drop in release run 6 is given below for each level and rail at FF (0.77 V).
 Sign-off runs at the virus activity (1.0 x) and the IR report at 1.2 times it, where the 3%
 budget is shared as 2.0% in the top and 1.0% in each partition. Every figure passes.
 
 =======  ====  ======  ==================  =====  =========================================
 Level    Rail  Run     Drop                Limit  Location
 =======  ====  ======  ==================  =====  =========================================
-top      VDD   1.0 x   0.927% (7.14 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
-top      VDD   1.2 x   1.109% (8.54 mV)    2.0%   (156.39, 222.05) um, M4 pins of
+top      VDD   1.0 x   0.934% (7.19 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
+top      VDD   1.2 x   1.118% (8.61 mV)    2.0%   (156.39, 222.05) um, M4 pins of
                                                   ``u_basis.u_macro``
-top      VSS   1.0 x   0.851% (6.55 mV)    1.66%  (188.03, 242.46) um, clock buffer
-                                                  ``clk_core_sram0``
-top      VSS   1.2 x   1.020% (7.85 mV)    2.0%   (188.03, 242.46) um on M1, the same buffer
+top      VSS   1.0 x   0.890% (6.85 mV)    1.66%  (144.56, 242.46) um, clock buffer
+                                                  ``clk_core_sram484``
+top      VSS   1.2 x   1.067% (8.21 mV)    2.0%   (144.56, 242.46) um on M1, the same buffer
 carrier  VDD   1.0 x   0.348% (2.68 mV)    0.83%  (27.16, 44.01) um, clk_core tree buffer
                                                   ``clkbuf_2_1_0_clk_core``
 carrier  VDD   1.2 x   0.420% (3.24 mV)    1.0%   (27.16, 44.01) um on M1, the same buffer
@@ -65,6 +65,9 @@ carrier  VSS   1.0 x   0.350% (2.69 mV)    0.83%  (91.26, 30.24) um, placement b
 carrier  VSS   1.2 x   0.538% (4.15 mV)    1.0%   (32.51, 13.50) um on M1, clk_core leaf buffer
                                                   ``clkbuf_leaf_43_clk_core``
 =======  ====  ======  ==================  =====  =========================================
+
+The 1.0 x rows are sign-off's ir check and the 1.2 x rows the IR report's own check of the
+same run. The partition's figures are the same as in release run 4.
 
 Physical
 --------
@@ -125,50 +128,57 @@ the clocks' own uncertainty (30 ps on clk_core and 60 ps on clk_cfg for setup, 8
 hold). tck crosses to the other clocks only through two-stage synchronizers.
 
 Insertion delay from each clock pin to the block's own registers is given below as the mean
-arrival with its range, in the func mode of the top's sign-off run of release run 1. The
+arrival with its range, in the func mode of the top's sign-off run of release run 6. The
 means are sign-off's clocks figures, and the ranges come from its timing tables, which list
 the clock arrival at every register.
 
 =========  ==========  =========================  =========================  =========================
 Clock      Registers   SS                         TT                         FF
 =========  ==========  =========================  =========================  =========================
-clk_core   7,078       421.8 ps (367.2 to 475.4)  312.0 ps (273.8 to 352.1)  249.5 ps (220.5 to 281.5)
-clk_cfg    425         401.9 ps (391.7 to 418.7)  296.0 ps (288.1 to 308.7)  234.1 ps (227.4 to 243.9)
-tck        87          267.6 ps (255.1 to 274.0)  205.7 ps (197.1 to 210.6)  169.8 ps (163.3 to 174.1)
+clk_core   7,078       423.8 ps (388.0 to 463.5)  318.7 ps (290.7 to 352.0)  258.7 ps (234.3 to 288.0)
+clk_cfg    425         394.8 ps (388.0 to 402.6)  291.5 ps (286.3 to 297.3)  231.9 ps (226.9 to 238.6)
+tck        87          256.4 ps (249.7 to 261.9)  198.1 ps (192.2 to 200.6)  164.3 ps (158.9 to 166.8)
 =========  ==========  =========================  =========================  =========================
 
-clk_cfg's registers are clocked 19.9 ps before clk_core's mean at SS and 15.4 ps before it
-at FF. In release run 4, whose tree has the same structure, sign-off's clocks check puts
-the port registers, from which the budgets count, at these means in the func mode:
+clk_cfg's registers are clocked 29.0 ps before clk_core's mean at SS and 26.9 ps before it
+at FF. Sign-off's clocks check of the same run counts the port registers, from which the
+budgets count, against these means. Their worst distance from the mean in the func mode is:
 
-=========  ==============  ========  ========  ========  ===============================
-Clock      Port registers  SS        TT        FF        Worst against the mean, SS
-=========  ==============  ========  ========  ========  ===============================
-clk_core   236             418.2 ps  310.1 ps  248.4 ps  31.7 ps (``in_valid[3]``)
-clk_cfg    110             402.4 ps  296.5 ps  234.6 ps  11.1 ps
-tck        22              266.5 ps  204.3 ps  168.2 ps  9.0 ps
-=========  ==============  ========  ========  ========  ===============================
+=========  ==============  ========  ========  ========  ======================================
+Clock      Port registers  SS        TT        FF        Worst register
+=========  ==============  ========  ========  ========  ======================================
+clk_core   236             26.4 ps   21.4 ps   18.5 ps   ``u_engine.u_solver.edge_queue[124]``
+clk_cfg    110             6.8 ps    5.2 ps    5.0 ps    ``u_axi.aw_addr[7]``
+tck        22              6.6 ps    5.8 ps    5.2 ps    ``u_tap.dr[31]``
+=========  ==============  ========  ========  ========  ======================================
 
-Sign-off's limit is 50 ps on clk_core, and the worst figure over all modes is 33.3 ps (shift).
+Every worst register is clocked early. At FF the worst clk_cfg register is
+``u_axi.s_axi_rdata[31]``. Sign-off's limit on clk_core is 50 ps in the func and bist
+modes and 500 ps in the shift mode. The worst figure over all modes is 34.3 ps (shift, SS,
+``u_engine.u_solver.token[43]``).
 
-The partitions hang on the same clk_core tree. Sign-off does not report their clock pins.
-The flow's clock-tree stage of release run 1, on estimated parasitics, puts the four pins
-at 233.0 to 237.2 ps at SS and 142.2 to 144.6 ps at FF. The flat timing of release run 1,
-with extracted parasitics, passes the last top buffer ahead of ``u_carrier0``,
-``u_carrier2`` and ``u_carrier3`` at 211.4 to 220.1 ps at SS, and its reports do not reach
-``u_carrier1``.
+The partitions hang on the same clk_core tree, each behind a trunk of its own, and
+sign-off does not report their clock pins. The flow's clock-tree stage of release run 6,
+on estimated parasitics, puts the four pins at 263.4 to 275.4 ps at SS and 160.6 to
+163.6 ps at FF. The flat timing of release run 6, with extracted parasitics, reaches all
+four partitions. At SS it passes the last top buffer ahead of them
+(``clk_core_trunk_u_carrier0_leaf`` to ``clk_core_trunk_u_carrier3_leaf``) at 228.9 to
+249.7 ps on early clock paths and 259.4 to 282.6 ps on late ones.
 
-Behind its pin, the partition's sign-off run of release run 1 gives a mean insertion of
-214.7 ps at SS, 157.1 ps at TT and 126.1 ps at FF. Its timing views, which the top's
-sign-off reads, put the 374 port registers at 133.5 to 198.9 ps at SS, 103.1 to 156.6 ps
-at TT and 85.9 to 133.3 ps at FF on the rising edge. The flat timing agrees with the views
-(a port register of ``u_carrier3`` at 148.9 ps after the last top buffer at SS). Sign-off's
-clocks check puts the same port registers within 21.4 ps of its 214.7 ps mean at SS, and
-why it reads later than the views has not been traced.
+Behind its pin, the partition's sign-off run of release run 6 gives a mean insertion of
+217.9 ps at SS, 159.5 ps at TT and 127.9 ps at FF. Its timing views, which the top's
+sign-off reads, put the 374 port registers at 133.1 to 202.5 ps at SS, 102.5 to 159.8 ps
+at TT and 85.4 to 136.2 ps at FF on the rising edge. The flat timing agrees with the views.
+At SS it clocks the partition registers on its crossing paths 147.6 to 156.7 ps after the
+last top buffer on early paths and 174.2 to 176.1 ps after it on late ones. Clock gates of
+``u_carrier3`` come earlier (from 125.0 ps), and the views leave clock gates out.
+Sign-off's clocks check puts the same port registers within 23.7 ps of its 217.9 ps mean at
+SS, and why it reads later than the views has not been traced.
 
-The top's SRAM clock pins appear only in sign-off's hold paths at FF, where the history
-SRAM's pin sees 296.2 ps, 46.7 ps after clk_core's mean. No SS figure for either SRAM pin
-is in the release run's reports.
+The top's SRAM clock pins appear only in sign-off's hold paths at FF, where the basis
+SRAM's pin sees 291.0 ps, 32.3 ps after clk_core's mean. The reports of release run 6 give
+no time for the history SRAM's pin after the tree is built, and no SS figure for either
+SRAM pin.
 
 Resets
 ------
