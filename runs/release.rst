@@ -381,7 +381,7 @@ clock density, top                      PASS      8 against 8.20 at (120.1, 179.
 flat timing                             FAIL      setup -9.6 ps (the same path)
 scan shift, MBIST, four-state           PASS      chains as in release run 4
 IR at 1.2 x, partition                  PASS      VDD 0.421%, VSS 0.538%
-IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.066%; sums 1.54% and 1.60%
+IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.067%; sums 1.54% and 1.60%
 SLVT share and floorplan, both levels   PASS      0%; 7 of 7 each
 ======================================  ========  ===============================================
 
