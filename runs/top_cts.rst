@@ -614,6 +614,7 @@ The registers' mean clock arrival at SS grew by 34 ps, so the 5% derate on the t
 about 2 ps more on each path, and their spread narrowed from 75 to 41 ps.
 
 The check counts squares stepped by 1 um from the core's corner. A square at any other
-position can hold more (review case K1): 12 on run 43o's ``4_cts.odb`` and 6 on the
-partition of release run 4 (limit 5.20), read with a probe script outside the
-repository. The tree is not held to that reading.
+position can hold more (review case K1): 12 on run 43o's ``4_cts.odb`` and on release run
+6's final top (limit 8.20, square from (118.58, 208.58) um), and 6 on the partition of
+release runs 4 and 6 (limit 5.20), read with a probe script outside the repository that
+anchors squares at every pair of cell centres. The tree is not held to that reading.
