@@ -8,11 +8,13 @@ is configured over AXI4-Lite on its north edge and is tested through the TAP and
 scan ports on its south edge. These notes list what the SoC must provide around it and
 what it can rely on. Ports, registers and protocols are in the interface specification.
 
-Figures come from release run 4, a clean rebuild by ``make signoff`` from an empty build
-folder at commit a3090b4, where both levels pass sign-off. Figures that name release
-run 1 (commit 4891a5a) were not measured again, and release run 4 did not change the
-structures they describe (clock tree, scan chains, MBIST). The block is not signed off as
-a whole, because the top's clock-buffer density check fails (see Open items).
+Figures come from release run 7, a clean rebuild by ``make signoff`` from an empty build
+folder at commit 604f506, unless they name release run 6 (commit 2685eb0). Release run 7
+built the same clock tree as release run 6 and differs from it only in the ECO, which
+moved one register to another leaf of the tree. Figures that name release run 1 or 4 were
+not measured again on the newer runs, and those runs did not change the structures they
+describe (scan chains, MBIST). The block is not signed off as a whole, because the top
+fails sign-off on the slew of one data pin (see Open items).
 
 Supply and bumps
 ----------------
@@ -309,18 +311,17 @@ both macros must not be used, since they OR each write into the old word.
 Open items
 ----------
 
-Both levels pass sign-off in release run 4, and flat timing over both netlists passes in
-every mode (setup +10.6 ps, hold +3.9 ps). The block is not signed off as a whole, and
-these items are open:
+The partition passes sign-off in release run 7, and the top passes every sign-off item
+but one. Flat timing over both netlists passes in every mode (setup +11.4 ps, hold
++6.1 ps), and the clock-buffer density check passes at both levels. These items are open:
 
-* The top's worst 10 um square at (30.1, 206.1) um holds 15 clock buffers and inverters
-  against a limit of 9.09.
-* The top's hold margin is +3.9 ps at FF, and at SS the partitions' port registers
-  capture 44 to 140 ps before the top registers that launch into them (flat timing of
-  release run 4), since the routed tree runs the band later and the partition pins
-  earlier than the tree stage's estimate.
-* The top's own logic is 39,475 placed cells (taps, fill and decap aside) against 16,000
-  planned (the design plan, section Size). Sign-off's size check passes it at 30,947
-  logic cells against its limit of 48,000.
+* ``place5408/A`` reads a slew of 342.4 ps against 320 ps at SS. A BUFx2 drives a 117 um
+  crossing over ``u_carrier2`` to it.
+* The density check steps its squares by 1 um. A square at any position holds up to 12
+  clock cells at the top and 6 in the partition, over the limits of 8.20 and 5.20.
+* The top's hold margin is +6.1 ps at FF, and its tree is balanced on placement
+  estimates, which read the band's upper-level clock wires up to a third short.
+* The top's own logic is 40,958 placed cells (taps, fill and decap aside) against 16,000
+  planned (the design plan, section Size).
 * The SRAM views are typical only, so every timing, power and drop figure that rests on
   an SRAM is an estimate.

@@ -778,7 +778,10 @@ to a leaf. Every buffer above the leaves takes the free legal site within 20 um 
 children's centre whose fullest square holds the fewest, and every clock buffer is FIRM,
 so the legalizer keeps it in the square where it was counted. Drivers are sized for
 about 28 ps at SS whatever their load, so the balance needs few pads, and the pads also
-take the emptiest legal sites in reach.
+take the emptiest legal sites in reach. The tree is balanced on placement estimates, so
+the ECO may move a register whose setup it cannot mend in the logic to another lattice
+leaf within 10 um. Every leaf of a clock carries the same ungated clock, so the move
+changes no function, and the clock-buffer count stays as it was.
 
 Inside the partition, every clock gate drives its registers directly. A gate with more
 than 12 registers is cloned (ICGx8DC copies), and each copy stands at the centre of its

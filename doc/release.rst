@@ -6,11 +6,13 @@ four ``iqt_carrier`` partitions and ten SRAMs, built in ASAP7 for 1.0 GHz at SS.
 release is the hand-off folder that ``make handoff`` writes from one commit, with the
 manifest that names every file, its make target, size and sha256, and that commit.
 
-Release run 4, a clean rebuild by ``make signoff`` from a fresh clone at commit a3090b4,
-gives SIGNOFF PASS on both levels, and flat timing, the IR report and the scan, MBIST and
-four-state simulations pass on its databases. The release is still not signed off as a
-whole: of the four exit criteria, sign-off at both levels, the IR report and the scan
-and MBIST simulations are met, and the top's clock-buffer density is not.
+Release run 7, a clean rebuild by ``make signoff`` from a fresh clone at commit 604f506,
+gives SIGNOFF PASS on the partition. The top passes every sign-off item except one data
+pin whose slew reads 342.4 ps against 320 ps, so it gives SIGNOFF FAIL on electrical.
+Flat timing, the IR report, the clock-buffer density check at both levels and the scan,
+MBIST and four-state simulations pass on its databases. The release is therefore not
+signed off: of the four exit criteria, the IR report, the density check and the scan and
+MBIST simulations are met, and sign-off at both levels is not.
 
 Release
 -------
@@ -18,12 +20,12 @@ Release
 =====================  ==============================================================
 Item                   Value
 =====================  ==============================================================
-release run            release run 4, commit a3090b4, 09:58 to 12:13 (``runs/release.rst``)
+release run            release run 7, commit 604f506, 16:38 to 18:5x (``runs/release.rst``)
 RTL                    frozen at d78460a (the design plan, section Levels)
 hand-off               GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per
                        mode (func, shift, bist) and the grid script of each level, with
                        the IR and timing reports; ``make handoff RELEASE=1`` wrote its 40
-                       files from release run 4's build with a clean manifest at a3090b4
+                       files from release run 7's build with a clean manifest at 604f506
 =====================  ==============================================================
 
 Exit criteria
@@ -35,16 +37,16 @@ Exit criteria
 ==============================  ====================  ===================  ===========================
 Target                          Bar                   ``iqt_carrier``      ``iqt_top``
 ==============================  ====================  ===================  ===========================
-setup at SS, 1.0 GHz            slack >= 0            +27.7 ps             +10.6 ps
-hold, every mode and corner     slack >= 0            +11.5 ps             +3.9 ps
-clock-pin slew, port skew       60 ps, 50 ps          38.0 ps, 23.7 ps     34.5 ps, 33.3 ps
-data slew, capacitance          Liberty and SDC       pass                 pass (312.7 ps at SS)
-static drop, virus at 1.0 x     0.83% and 1.66%       pass (0.350%)        pass (0.927%)
+setup at SS, 1.0 GHz            slack >= 0            +27.7 ps             +11.4 ps
+hold, every mode and corner     slack >= 0            +11.5 ps             +6.1 ps
+clock-pin slew, port skew       60 ps, 50 ps          38.0 ps, 23.7 ps     32.0 ps, 32.7 ps
+data slew, capacitance          Liberty and SDC       pass                 FAIL (342.4 ps, one pin)
+static drop, virus at 1.0 x     0.83% and 1.66%       pass (0.350%)        pass (0.934%)
 routing, DRC and LVS            clean                 pass                 pass
 throughput                      4 samples a cycle     4.000                4.000
 update latency                  at most 1,500 cycles  788                  788
-flat timing, both netlists      slack >= 0            with the top         setup +10.6 ps, hold +3.9 ps
-verdict                         SIGNOFF PASS          PASS                 PASS
+flat timing, both netlists      slack >= 0            with the top         setup +11.4 ps, hold +6.1 ps
+verdict                         SIGNOFF PASS          PASS                 FAIL (electrical)
 ==============================  ====================  ===================  ===========================
 
 2. IR drop at the virus activity
@@ -58,11 +60,11 @@ Level    Rail  Share  Drop      Location
 =======  ====  =====  ========  =========================================================
 carrier  VDD   1.0%   0.420%    (27.16, 44.01) um on M1, ``clkbuf_2_1_0_clk_core``
 carrier  VSS   1.0%   0.538%    (32.51, 13.50) um on M1, ``clkbuf_leaf_43_clk_core``
-top      VDD   2.0%   1.109%    (156.39, 222.05) um, M4 pins of ``u_basis.u_macro``
-top      VSS   2.0%   1.020%    (188.03, 242.46) um on M1, ``clk_core_sram0``
+top      VDD   2.0%   1.118%    (156.39, 222.05) um, M4 pins of ``u_basis.u_macro``
+top      VSS   2.0%   1.066%    (144.56, 242.46) um on M1, ``clk_core_sram484``
 =======  ====  =====  ========  =========================================================
 
-The sums over both levels are 1.53% on VDD and 1.56% on VSS against 3%. The grid scripts
+The sums over both levels are 1.54% on VDD and 1.60% on VSS against 3% (release run 7). The grid scripts
 are ``flow/pdn_carrier.tcl`` and ``flow/pdn_top.tcl``, and the maps and the breakdown by
 layer are in the IR record (release run 2, whose grid is the same). The SRAM power and
 views are estimates. The virus run keeps the solver and the projection busy: between its
@@ -77,14 +79,18 @@ busy), and the IR report prints both figures.
 Level    Worst 10 um square                      Limit       Result
 =======  ======================================  ==========  ======
 carrier  5 at (50.1, 1.1) um                     5.20        PASS
-top      15 at (30.1, 206.1) um                  9.09        FAIL
+top      8 at (120.1, 179.1) um                  8.20        PASS
 =======  ======================================  ==========  ======
+
+The check takes squares stepped by 1 um from the core's corner. At any other position a
+square holds up to 6 clock cells in the partition and 12 at the top (review case K1), and
+the trees are not held to that reading.
 
 4. Scan shift and MBIST on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================  ============================================  ======
-Simulation          Release run 4                                 Result
+Simulation          Release run 7                                 Result
 ==================  ============================================  ======
 scan, carrier       4 chains of 849, 849, 849 and 846             PASS
 scan, top           5 chains of 5,166, 5,166, 5,166, 5,152, 425   PASS
@@ -96,18 +102,20 @@ MBIST, top          all ten macros from four starts, 124,319      PASS
 What is signed off
 ------------------
 
-``iqt_carrier`` and ``iqt_top``: SIGNOFF PASS in release run 4, with flat timing across
-both levels passing in every mode at SS and FF. Every own check passes except the top's
-clock-buffer density.
+``iqt_carrier``: SIGNOFF PASS in release run 7. ``iqt_top`` passes every sign-off item but
+the slew of one data pin, and flat timing across both levels passes in every mode at SS
+and FF (setup +11.4 ps, hold +6.1 ps). Every own check passes except the top's sign-off.
+Release run 4 (commit a3090b4) signed off both levels with the older tree, whose top
+failed the density check (15 against 9.09).
 
 What is open
 ------------
 
 Each item stands in the sign-off pending list with its figure.
 
-* the top's clock-buffer density (criterion 3), 15 against 9.09 in the square at
-  (30.1, 206.1) um, which holds four leaves, three upper-level drivers, two tck buffers
-  and six balance pads;
-* the top's own logic at 39,475 placed cells against the 16,000 first planned (the design
+* the slew at ``place5408/A`` (criterion 1), 342.4 ps against 320 ps at SS in every mode:
+  a BUFx2 drives a 117 um crossing over ``u_carrier2``, which the ECO's slew repair and the
+  threshold swaps do not reach;
+* the top's own logic at 40,958 placed cells against the 16,000 first planned (the design
   plan, section Size);
 * SRAM views that are typical only, so every SRAM-based figure is an estimate.

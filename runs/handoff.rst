@@ -79,6 +79,19 @@ both sign-off verdicts PASS::
    # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
    # iqt_top sign-off verdict PASS, run on the handed-off files (6 compared)
 
+Release run 7
+-------------
+
+After release run 7 the hand-off ran in the same way, in 1 min 32 s. The manifest passed
+and records the top's verdict as FAIL, since the top misses on the slew of one pin::
+
+   make handoff RELEASE=1
+   MANIFEST PASS 40 files of build/handoff at commit 604f506d6fc0 (clean); wrote build/handoff/manifest.txt
+
+   # commit 604f506d6fc0622f4d3afe067ba96a8798f98c78, tree clean
+   # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
+   # iqt_top sign-off verdict FAIL, run on the handed-off files (6 compared)
+
 Bad inputs
 ----------
 

@@ -380,10 +380,89 @@ clock density, partition                PASS      5 against 5.20 (199 cells)
 clock density, top                      PASS      8 against 8.20 at (120.1, 179.1) um (804 cells)
 flat timing                             FAIL      setup -9.6 ps (the same path)
 scan shift, MBIST, four-state           PASS      chains as in release run 4
-IR at 1.2 x, partition                  PASS      VDD 0.421%, VSS 0.538%
-IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.067%; sums 1.54% and 1.60%
+IR at 1.2 x, partition                  PASS      VDD 0.420%, VSS 0.538%
+IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.067%; sums 1.54% and 1.61%
 SLVT share and floorplan, both levels   PASS      0%; 7 of 7 each
 ======================================  ========  ===============================================
+
+Release run 7 (commit 604f506)
+------------------------------
+
+Release run 7 adds the ECO's move of a capture register to another lattice leaf and the
+ECO's slew margin of 20% (record ``signoff``, section Top runs 44 and 45). It started at
+16:38:37 and ended at 18:49:48 (2 h 11 min), partly beside release run 6's own checks, and
+``make`` exited 2.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition, synthesis to views           44.3 min    the same figures as release run 6
+top floorplan to placement              6.5 min
+top tree and cts stages                 3.2 min     804 clock cells
+top global route and repair             4.5 min
+top detailed route                      15.8 min    no violation
+top ECO (whole reroute)                 16.8 min    ``front_ab[16]`` moved to
+                                                    ``clk_core_leaf260``, 440 cells added
+top threshold swaps, finish, views      3.0 min     no swap needed
+sign-off, ``iqt_carrier``               7.3 min
+sign-off, ``iqt_top``                   19.5 min
+own checks                              10.3 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL iqt_top (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   fail slew/func/SS: 1 pins over; worst place5408/A 0.3424 ns (at most 0.32)
+   CLOCK_DENSITY PASS iqt_top: worst 10 um square at (120.1, 179.1)-(130.1, 189.1) um holds 8 clock buffers and inverters, limit 8.20 = 2 x mean 4.10 per square (804 cells, ...)
+   FLAT_TIMING PASS 3 modes at SS and FF: worst setup 11.4 ps, worst hold 6.1 ps, every loaded net annotated, no unconstrained endpoint
+   17 passed, 1 failed
+
+======================================  ========  ===============================================
+Check                                   Result    Figure
+======================================  ========  ===============================================
+sign-off, ``iqt_carrier``               PASS      setup +27.7 ps, hold +11.5 ps, IR 0.350%
+sign-off, ``iqt_top``                   FAIL      slew 342.4 ps on ``place5408/A``; setup +11.4 ps,
+                                                  hold +6.1 ps, IR 0.934%, clock slew 32.0 ps,
+                                                  port skew 32.7 ps
+clock density, partition                PASS      5 against 5.20 (199 cells)
+clock density, top                      PASS      8 against 8.20 at (120.1, 179.1) um (804 cells)
+flat timing                             PASS      setup +11.4 ps, hold +6.1 ps
+scan shift, both levels                 PASS      4 chains of 849, 849, 849, 846; 5 chains of
+                                                  5,166, 5,166, 5,166, 5,152, 425
+MBIST, linked netlists and partition    PASS      all ten macros from four starts
+four-state, linked netlists             PASS
+IR at 1.2 x, partition                  PASS      VDD 0.420%, VSS 0.538% (limit 1%)
+IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.066% (limit 2%); sums 1.54%
+                                                  and 1.60% (limit 3%)
+SLVT share and floorplan, both levels   PASS      0%; 7 of 7 each
+======================================  ========  ===============================================
+
+The ECO moved the register as in top run 45, and setup went from -9.6 ps to +11.4 ps. The
+slew pin is the one of release run 6, and it rose from 331.1 to 342.4 ps. The wider margin
+made the ECO add 17 more cells, and the whole reroute that followed changed the crossing's
+wire; its route was not compared with release run 6's.
+
+``make handoff RELEASE=1`` then ran in the release run's checkout on its build, after
+``runs/signoff.csv`` was restored to the commit's copy, in 1 min 32 s::
+
+   MANIFEST PASS 40 files of build/handoff at commit 604f506d6fc0 (clean); wrote build/handoff/manifest.txt
+   # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
+   # iqt_top sign-off verdict FAIL, run on the handed-off files (6 compared)
+
+Figures against release runs 4 and 6:
+
+========================  ==============  ==============  ==============
+Figure                    release run 4   release run 6   release run 7
+========================  ==============  ==============  ==============
+top setup, SS             +10.6 ps        -9.6 ps         +11.4 ps
+top hold, all modes       +3.9 ps         +4.7 ps         +6.1 ps
+top data slew             312.7 ps        331.1 ps        342.4 ps
+top clock density         15 (9.09)       8 (8.20)        8 (8.20)
+top clock cells, pads     891, 61         804, 24         804, 24
+flat setup                +10.6 ps        -9.6 ps         +11.4 ps
+top verdict               PASS            FAIL            FAIL (slew)
+========================  ==============  ==============  ==============
 
 Idle cycles in the virus run
 ----------------------------

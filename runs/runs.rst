@@ -86,6 +86,7 @@ top 43o, own regions       clock tree       -3.5      -0.01       +9.5       n/a
 top 44, tree to sign-off   sign-off         -9.6      -0.01       +4.7       0         0      6,210
 top 45, register on leaf   ECO              +11.9     0.00        +5.1       0         0      n/a
 release 6, top             sign-off         -9.6      -0.01       +4.7       0         0      6,210
+release 7, top             sign-off         +11.4     0.00        +6.1       0         0      6,212
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
