@@ -20,7 +20,7 @@ maps of both levels are in `runs/pictures`.
 ## Status
 
 Release run 7 is a clean rebuild by `make -j2 signoff THREADS=6 JOBS=8` from a fresh clone
-at commit 604f506 with an empty build folder (`runs/release.rst`, 2 h 12 min). The
+at commit 604f506 with an empty build folder (`runs/release.rst`, 2 h 11 min). The
 partition signs off (`SIGNOFF PASS iqt_carrier`). The top passes every sign-off item but
 one: a single data pin, at the end of a 117 um crossing over `u_carrier2`, reads a slew of
 342.4 ps at SS against 320 ps, so `signoff run` gives `SIGNOFF FAIL iqt_top` on
