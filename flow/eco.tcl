@@ -85,7 +85,101 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   if {[info exists eco_slew_margin_pct]} {
     set slew_margin $eco_slew_margin_pct
   }
+
+  # DRIVER SIZING
+  # repair_design times the nets that it creates without wires, and on release run 7 it
+  # cut ten crossings right behind their BUFx4 channel repeaters with a BUFx2, which then
+  # drove the whole 120 um detour alone (342 ps at sign-off against 288 ps before). A net
+  # over the margin whose driver is a buffer or an inverter is therefore sized up in
+  # place first, to the smallest drive of its threshold flavour that brings every pin
+  # of the net under the margin, or else the strongest. The design-wide limit also
+  # reaches the partitions' input pins, which their views leave without one. These nets
+  # are then kept from repair_design.
+  set slew_limit [sta::max_slew_check_limit]
+  set slew_target [expr {(1 - $slew_margin / 100.0) * $slew_limit}]
+  set_max_transition $slew_target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set over_nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
+      set net [get_nets -of_objects [get_pins $name]]
+      dict set over_nets [get_full_name $net] $net
+    }
+  }
+  # A larger driver loads its own input net more, so that net counts too.
+  proc net_slew {net} {
+    set worst 0
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set input_net [get_nets -quiet -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    foreach pin [get_pins -of_objects [concat $net $input_net]] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+  }
+  set sized_nets {}
+  set resized_drivers 0
+  set still_over 0
+  dict for {name net} $over_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set start [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_([RL])$} $start - kind flavour]
+        || [[sta::sta_to_db_inst $cell] getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set ladder {}
+    foreach lib_cell [get_lib_cells */${kind}x*_ASAP7_75t_$flavour] {
+      set lib_name [get_name $lib_cell]
+      set usable 1
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern $lib_name]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        dict set ladder $lib_name [get_property $lib_cell area]
+      }
+    }
+    set best [list [net_slew $net] $start]
+    foreach {lib_name area} [lsort -stride 2 -index 1 -real $ladder] {
+      if {$area <= [dict get $ladder $start]} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$lib_name] 0]
+      set slew [net_slew $net]
+      if {$slew < [lindex $best 0]} {
+        set best [list $slew $lib_name]
+      }
+      if {$slew < $slew_target} {
+        break
+      }
+    }
+    replace_cell $cell [lindex [get_lib_cells */[lindex $best 1]] 0]
+    if {[lindex $best 0] >= $slew_target} {
+      incr still_over
+    }
+    dict set sized_nets $name $net
+    if {[lindex $best 1] ne $start} {
+      incr resized_drivers
+    }
+    puts "eco: [get_full_name $cell] $start to [lindex $best 1], [format %.1f [lindex $best 0]] ps on $name"
+  }
+  set_max_transition $slew_limit [current_design]
+  puts "eco: $resized_drivers of [dict size $sized_nets] drivers sized up for slew,\
+    $still_over nets still over [format %.0f $slew_target] ps"
+
+  dict for {name net} $sized_nets {
+    set_dont_touch $net
+  }
   repair_design -slew_margin $slew_margin
+  dict for {name net} $sized_nets {
+    unset_dont_touch $net
+  }
 }
 # USEFUL SKEW
 # A path under the setup margin into a register clocked from a lattice leaf moves that

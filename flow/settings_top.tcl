@@ -58,9 +58,10 @@ set eco_setup_margin_ps 10
 # slews up to 459 ps on their inputs, so the ECO repairs slew on the extraction first.
 set eco_repair_design 1
 # Release run 3's reroute left the scan-enable net into the statistics read's gate copies
-# (58 pins, a BUFx24 already in L) at 327 ps at FF against 320, and top run 44's left a
-# 117 um crossing over u_carrier2 (a BUFx2 in L) at 331 ps after a repair with 10% to
-# spare, so the ECO repairs slew with 20% to spare.
+# (58 pins, a BUFx24 already in L) at 327 ps at FF against 320, so the ECO repairs slew
+# with 20% to spare. Nets from the channel repeaters east of x 210 um detour up the
+# partitions' east edge on M2 and M3 (about 130 um), where a reroute can add 100 ps, and
+# the ECO sizes their drivers up rather than cutting them (eco.tcl).
 set eco_slew_margin_pct 20
 # Top run 44 ended 9.6 ps short of setup on an adder chain from the projection's basis
 # register, all LVT already, whose launch and capture clocks part at the tree's eighth
