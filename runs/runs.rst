@@ -87,6 +87,7 @@ top 44, tree to sign-off   sign-off         -9.6      -0.01       +4.7       0  
 top 45, register on leaf   ECO              +11.9     0.00        +5.1       0         0      n/a
 release 6, top             sign-off         -9.6      -0.01       +4.7       0         0      6,210
 release 7, top             sign-off         +11.4     0.00        +6.1       0         0      6,212
+top 46, crossing drivers   sign-off         +11.3     0.00        +3.9       0         0      6,211
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
@@ -124,6 +125,9 @@ Top run 43g stopped in the stage's legalization check.
 Top run 44 took top run 43o's tree to sign-off (record ``signoff``, section Top runs 44
 and 45), and top run 45 ran the ECO that moves a capture register to another leaf on top
 run 44's route; its figures are the flow's own, read from the SPEF after the ECO.
+Top run 46 ran the ECO that sizes the crossings' drivers, and the stages after it, on
+release run 7's detailed route, with sign-off on its build (record ``signoff``, section Top
+run 46).
 Carrier runs 14 and 15 and top runs 37 to 39 took release run 2's detailed routes through
 the ECO stage on sign-off's parasitics (record ``signoff``, section ECO on sign-off's
 parasitics); carrier run 14 started at the tree's repair with the new hold margins. Their

@@ -453,3 +453,78 @@ extraction no longer matched its pins. Top run 45 was not taken to sign-off, and
 shift mode, which the ECO does not time, was not read on it. The slew pin is left to the
 ECO's slew margin, which commit 604f506 raises from 10% to 20%. Both changes are first
 judged by release run 7.
+
+Top run 46: the crossings' drivers sized in the ECO
+---------------------------------------------------
+
+Release run 7 failed sign-off on one data pin::
+
+   fail slew/func/SS: 1 pins over; worst place5408/A 0.3424 ns (at most 0.32)
+
+We read the net on release run 7's databases. Before the ECO, ``part_st_rdata[322]`` ran
+from ``repeater2696476`` (a BUFx4 in the horizontal channel at y = 88.6 um, behind
+``u_carrier3/st_rdata[34]``) to ``place5408`` in the band at y = 212 um, and read 288.4 ps
+at its load. It does not cross ``u_carrier2`` on M7. Its route goes east on M2 to the
+strip between the partition's M6 obstruction and the die edge (x = 237.3 um), up that strip
+on M3 for 89 um, and back west through the band on M2 and M3, about 135 um of M2 and M3 in
+all. Trying other drivers in place on that route gave the wire's own floor:
+
+==================  ====================
+Driver              slew at place5408/A
+==================  ====================
+BUFx4 (as placed)   288.4 ps
+BUFx6f              265.9 ps
+BUFx8               256.1 ps
+BUFx12              245.9 ps
+BUFx16f             240.4 ps
+BUFx24              236.8 ps
+==================  ====================
+
+The ECO's ``repair_design`` (20% margin, so 256 ps) found 19 slew violations and cut ten
+of these crossings with a BUFx2 in L placed 6 um after the repeater, at y = 94.8 um. It times
+the nets that it creates without wires, so the new BUFx2 looked fine, but after the reroute
+it drove the same detour alone: 342.4 ps at ``place5408/A`` and 301.4 ps at
+``place5363/A``. The same probe also read the partition pins, which the partition's views
+leave without a slew limit: ``u_carrier2/scan_in[0]`` and ``scan_in[1]`` read 386.1 and
+373.9 ps after the reroute, driven by channel repeaters over about 210 um of M3 to M5.
+
+The ECO (commit 95fdc60) now sets the design-wide limit to the margin, takes each net over
+it whose driver is a buffer or an inverter, and sizes that driver in place to the
+smallest drive of its threshold flavour that brings the net, its input net and any
+partition pin under the margin, or else to the strongest. Those nets are then kept from
+``repair_design``, which still works on the logic-driven ones. Top run 46 ran that ECO and
+the stages after it on release run 7's detailed route, at six threads in a scratch
+checkout, with release run 7's partition::
+
+   eco: repeater2696476 BUFx4_ASAP7_75t_R to BUFx10_ASAP7_75t_R, 249.6 ps on part_st_rdata[322]
+   eco: repeater246231 BUFx4_ASAP7_75t_R to BUFx6f_ASAP7_75t_R, 254.0 ps on scan_chain[5]
+   eco: 17 drivers sized for slew, 2 nets still over 256 ps
+   vt_swap: before, setup 11.3 ps, hold 6.6 ps
+   vt_swap: 0 pins over the slew limit after 0 driver swaps
+   PASS  electrical   19 of 19 items passed, 205 s
+   electrical slew/func/SS 0 pins over; worst place5409/A 0.316 ns (at most 0.32)
+
+The two nets left over the margin are the scan-enable nets into the statistics read's gate
+copies, already driven by BUFx24 (297.3 and 281.7 ps before the reroute).
+``repair_design`` then inserted 5 buffers on 4 logic-driven nets, against 18 on 19 nets
+in release run 7.
+
+==============================  ==============  ==============  ========
+Figure (sign-off)               release run 7   top run 46      limit
+==============================  ==============  ==============  ========
+setup at SS                     +11.4 ps        +11.3 ps        >= 0
+hold, all modes                 +6.1 ps         +3.9 ps         >= 0
+worst data slew                 342.4 ps        316.0 ps        320 ps
+worst partition input pin       386.1 ps        under 320 ps    (none)
+clock-pin slew at TT            32.0 ps         32.4 ps         60 ps
+clock-buffer density            8 (8.20)        8 (8.20)        2 x mean
+cells added by the ECO          440             427
+==============================  ==============  ==============  ========
+
+Sign-off on top run 46's build passed every judged item but ``levels`` and ``record``,
+which fail because that build held no sign-off run of its own partition and no record of
+its own. The partition pins' figures come from the flow's OpenSTA with a design-wide limit
+of 320 ps, not from sign-off, which does not judge them. The new worst pin,
+``place5409/A`` (``part_st_rdata[321]``, still behind a BUFx4), was at 256 ps or less
+before the reroute and reads 316.0 ps after it, so the margin that the whole reroute leaves
+is about 4 ps. Top run 46 is not a clean rebuild; release run 8 judges the change.
