@@ -92,6 +92,19 @@ and records the top's verdict as FAIL, since the top misses on the slew of one p
    # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
    # iqt_top sign-off verdict FAIL, run on the handed-off files (6 compared)
 
+Release run 8
+-------------
+
+After release run 8 the hand-off ran in that run's checkout and build in the same way, in
+1 min 31 s, with both sign-off verdicts PASS::
+
+   make handoff RELEASE=1 THREADS=6
+   MANIFEST PASS 40 files of build/handoff at commit 7814c698a660 (clean); wrote build/handoff/manifest.txt
+
+   # commit 7814c698a660ee19e2c4ea69e150d58947cea2c0, tree clean
+   # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
+   # iqt_top sign-off verdict PASS, run on the handed-off files (6 compared)
+
 Bad inputs
 ----------
 
@@ -130,4 +143,4 @@ Not checked
   no case of their own for bist.
 * The manifest records the sign-off verdicts without judging them, which is left to the
   release notes. They were FAIL at both levels in the first run and PASS at both in the
-  run after release run 4.
+  runs after release runs 4 and 8.

@@ -464,6 +464,89 @@ flat setup                +10.6 ps        -9.6 ps         +11.4 ps
 top verdict               PASS            FAIL            FAIL (slew)
 ========================  ==============  ==============  ==============
 
+Release run 8 (commit 7814c69)
+------------------------------
+
+Release run 8 adds the ECO's driver sizing for slew (record ``signoff``, section Top run
+46) and drops the pending row of the slew pin. It started at 19:20:59 and ended at
+21:28:52 (2 h 8 min), beside top run 46 and a CI dry run for its first 50 minutes, and
+``make`` exited 0.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition, synthesis to views           44.4 min    the same databases as release run 7
+top floorplan to placement              6.2 min
+top tree and cts stages                 2.9 min     804 clock cells
+top global route and repair             3.8 min
+top detailed route                      14.0 min    no violation, the same database as
+                                                    release run 7
+top ECO (whole reroute)                 16.5 min    15 drivers sized up, 427 cells added
+top threshold swaps, finish, views      3.2 min     no swap needed
+sign-off, ``iqt_carrier``               7.5 min
+sign-off, ``iqt_top``                   19.0 min
+own checks                              10.5 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS iqt_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   CLOCK_DENSITY PASS iqt_top: worst 10 um square at (120.1, 179.1)-(130.1, 189.1) um holds 8 clock buffers and inverters, limit 8.20 = 2 x mean 4.10 per square (804 cells, ...)
+   FLAT_TIMING PASS 3 modes at SS and FF: worst setup 11.3 ps, worst hold 3.9 ps, every loaded net annotated, no unconstrained endpoint
+   18 passed, 0 failed
+
+======================================  ========  ===============================================
+Check                                   Result    Figure
+======================================  ========  ===============================================
+sign-off, ``iqt_carrier``               PASS      setup +27.7 ps, hold +11.5 ps, IR 0.350%,
+                                                  data slew 310.9 ps
+sign-off, ``iqt_top``                   PASS      setup +11.3 ps, hold +3.9 ps, IR 0.934%, data
+                                                  slew 316.0 ps, clock slew 32.4 ps, port skew
+                                                  26.0 ps (33.9 ps in shift)
+clock density, partition                PASS      5 against 5.20 (199 cells)
+clock density, top                      PASS      8 against 8.20 at (120.1, 179.1) um (804 cells)
+flat timing                             PASS      setup +11.3 ps, hold +3.9 ps
+scan shift, both levels                 PASS      4 chains of 849, 849, 849, 846; 5 chains of
+                                                  5,166, 5,166, 5,166, 5,152, 425
+MBIST, linked netlists and partition    PASS      all ten macros from four starts
+four-state, linked netlists             PASS
+IR at 1.2 x, partition                  PASS      VDD 0.420%, VSS 0.538% (limit 1%)
+IR at 1.2 x, top                        PASS      VDD 1.118%, VSS 1.066% (limit 2%); sums 1.54%
+                                                  and 1.60% (limit 3%)
+SLVT share and floorplan, both levels   PASS      0%; 7 of 7 each
+======================================  ========  ===============================================
+
+The partition's final database and the top's detailed route are byte for byte those of
+release run 7, and the top's ECO, final database and netlist are byte for byte those of
+top run 46, so the flow repeats at six threads. The hold margin fell from +6.1 to +3.9 ps,
+on ``st_rdata[130]`` into ``u_engine.u_statrd.g_bin[1].low_stage[54]`` at FF, after the
+whole reroute. The worst data slew, 316.0 ps at ``place5409/A``, is a crossing that was
+under the ECO's margin before the reroute, so 4 ps is all that is left there.
+
+``make handoff RELEASE=1`` then ran in the release run's checkout on its build, after
+``runs/signoff.csv`` was restored to the commit's copy, in 1 min 31 s::
+
+   MANIFEST PASS 40 files of build/handoff at commit 7814c698a660 (clean); wrote build/handoff/manifest.txt
+   # iqt_carrier sign-off verdict PASS, run on the handed-off files (1 compared)
+   # iqt_top sign-off verdict PASS, run on the handed-off files (6 compared)
+
+The record that the run's ``--record`` wrote is committed as ``runs/signoff.csv``.
+
+Figures against release runs 4 and 7:
+
+========================  ==============  ==============  ==============
+Figure                    release run 4   release run 7   release run 8
+========================  ==============  ==============  ==============
+top setup, SS             +10.6 ps        +11.4 ps        +11.3 ps
+top hold, all modes       +3.9 ps         +6.1 ps         +3.9 ps
+top data slew             312.7 ps        342.4 ps        316.0 ps
+top clock density         15 (9.09)       8 (8.20)        8 (8.20)
+flat setup                +10.6 ps        +11.4 ps        +11.3 ps
+top verdict               PASS            FAIL (slew)     PASS
+own checks                17 of 18        17 of 18        18 of 18
+========================  ==============  ==============  ==============
+
 Idle cycles in the virus run
 ----------------------------
 

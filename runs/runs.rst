@@ -88,6 +88,7 @@ top 45, register on leaf   ECO              +11.9     0.00        +5.1       0  
 release 6, top             sign-off         -9.6      -0.01       +4.7       0         0      6,210
 release 7, top             sign-off         +11.4     0.00        +6.1       0         0      6,212
 top 46, crossing drivers   sign-off         +11.3     0.00        +3.9       0         0      6,211
+release 8, top             sign-off         +11.3     0.00        +3.9       0         0      6,211
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
