@@ -8,13 +8,13 @@ is configured over AXI4-Lite on its north edge and is tested through the TAP and
 scan ports on its south edge. These notes list what the SoC must provide around it and
 what it can rely on. Ports, registers and protocols are in the interface specification.
 
-Figures come from release run 7, a clean rebuild by ``make signoff`` from an empty build
-folder at commit 604f506, unless they name release run 6 (commit 2685eb0). Release run 7
-built the same clock tree as release run 6 and differs from it only in the ECO, which
-moved one register to another leaf of the tree. Figures that name release run 1 or 4 were
-not measured again on the newer runs, and those runs did not change the structures they
-describe (scan chains, MBIST). The block is not signed off as a whole, because the top
-fails sign-off on the slew of one data pin (see Open items).
+Figures come from release run 8, a clean rebuild by ``make signoff`` from an empty build
+folder at commit 7814c69, unless they name release run 6 (commit 2685eb0). Release runs 7
+and 8 built the same clock tree as release run 6 and differ from it only in the ECO, which
+moves one register to another leaf of the tree and, in release run 8, sizes up the
+drivers of some data nets. Figures that name release run 1 or 4 were not measured again
+on the newer runs, and those runs did not change the structures they describe (scan
+chains, MBIST). Both levels pass sign-off in release run 8.
 
 Supply and bumps
 ----------------
@@ -41,12 +41,12 @@ points. The SoC's bump map must place a bump of the same net at each of these ce
 because the grid has no other entry.
 
 The block draws 163.5 mW at FF on the virus workload in the top's sign-off run of release
-run 6, and the IR report of the same run scales this to 195.95 mW at 1.2 times the dynamic
+run 8, and the IR report of the same run scales this to 195.95 mW at 1.2 times the dynamic
 power. Sign-off counts each partition in the top's figure with the 31.19 mW of its own
 sign-off run, and the SRAMs' power rests on their typical views and the 3 mW a macro of the
 sign-off configuration, so the figure is an estimate.
 
-Static drop in release run 6 is given below for each level and rail at FF (0.77 V).
+Static drop in release run 8 is given below for each level and rail at FF (0.77 V).
 Sign-off runs at the virus activity (1.0 x) and the IR report at 1.2 times it, where the 3%
 budget is shared as 2.0% in the top and 1.0% in each partition. Every figure passes.
 
@@ -56,9 +56,9 @@ Level    Rail  Run     Drop                Limit  Location
 top      VDD   1.0 x   0.934% (7.19 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
 top      VDD   1.2 x   1.118% (8.61 mV)    2.0%   (156.39, 222.05) um, M4 pins of
                                                   ``u_basis.u_macro``
-top      VSS   1.0 x   0.890% (6.85 mV)    1.66%  (144.56, 242.46) um, clock buffer
+top      VSS   1.0 x   0.889% (6.85 mV)    1.66%  (144.56, 242.46) um, clock buffer
                                                   ``clk_core_sram484``
-top      VSS   1.2 x   1.067% (8.21 mV)    2.0%   (144.56, 242.46) um on M1, the same buffer
+top      VSS   1.2 x   1.066% (8.21 mV)    2.0%   (144.56, 242.46) um on M1, the same buffer
 carrier  VDD   1.0 x   0.348% (2.68 mV)    0.83%  (27.16, 44.01) um, clk_core tree buffer
                                                   ``clkbuf_2_1_0_clk_core``
 carrier  VDD   1.2 x   0.420% (3.24 mV)    1.0%   (27.16, 44.01) um on M1, the same buffer
@@ -311,17 +311,21 @@ both macros must not be used, since they OR each write into the old word.
 Open items
 ----------
 
-The partition passes sign-off in release run 7, and the top passes every sign-off item
-but one. Flat timing over both netlists passes in every mode (setup +11.4 ps, hold
-+6.1 ps), and the clock-buffer density check passes at both levels. These items are open:
+Both levels pass sign-off in release run 8, flat timing over both netlists passes in every
+mode (setup +11.3 ps, hold +3.9 ps), and the clock-buffer density check passes at both
+levels. These items are open:
 
-* ``place5408/A`` reads a slew of 342.4 ps against 320 ps at SS. A BUFx2 drives a 117 um
-  crossing over ``u_carrier2`` to it.
+* The top's margins are thin: hold +3.9 ps at FF, and 316.0 ps of data slew against 320 ps
+  at ``place5409/A``, the end of a crossing from a channel repeater that detours up the
+  partitions' east edge on M2 and M3.
+* The partitions' views carry no slew limit on their input pins, so sign-off does not
+  judge the top's transitions there. A probe with the flow's OpenSTA and a design-wide
+  limit of 320 ps read 223.0 ps at worst on release run 8 (386.1 ps on release run 7).
 * The density check steps its squares by 1 um. A square at any position holds up to 12
   clock cells at the top and 6 in the partition, over the limits of 8.20 and 5.20.
-* The top's hold margin is +6.1 ps at FF, and its tree is balanced on placement
-  estimates, which read the band's upper-level clock wires up to a third short.
-* The top's own logic is 40,958 placed cells (taps, fill and decap aside) against 16,000
+* The top's tree is balanced on placement estimates, which read the band's upper-level
+  clock wires up to a third short.
+* The top's own logic is 40,945 placed cells (taps, fill and decap aside) against 16,000
   planned (the design plan, section Size).
 * The SRAM views are typical only, so every timing, power and drop figure that rests on
   an SRAM is an estimate.

@@ -9,9 +9,9 @@ solves 64 image coefficients, checks the mirror pairs and the carrier edges agai
 other, and projects the response onto an 8-tap widely linear corrector for the front-end
 filter. Ten SRAMs in all, four samples per cycle.
 
-![Top level, release run 7](runs/pictures/iqt_top_layout.png)
+![Top level, release run 8](runs/pictures/iqt_top_layout.png)
 
-The picture is the routed top of release run 7 without its power grid (`make pictures`):
+The picture is the routed top of release run 8 without its power grid (`make pictures`):
 the four partitions (dark) in a 2 x 2 array with 10 um channels, under the north band with
 the top's own logic coloured by unit and its two SRAMs (light grey). The clock tree is
 white, with its trunk down the vertical channel. The partition's own picture and the IR
@@ -19,38 +19,37 @@ maps of both levels are in `runs/pictures`.
 
 ## Status
 
-Release run 7 is a clean rebuild by `make -j2 signoff THREADS=6 JOBS=8` from a fresh clone
-at commit 604f506 with an empty build folder (`runs/release.rst`, 2 h 11 min). The
-partition signs off (`SIGNOFF PASS iqt_carrier`). The top passes every sign-off item but
-one: a single data pin, at the end of a 117 um crossing over `u_carrier2`, reads a slew of
-342.4 ps at SS against 320 ps, so `signoff run` gives `SIGNOFF FAIL iqt_top` on
-electrical. The design is therefore **not signed off**. Setup, hold, flat timing, IR,
-scan, MBIST and four-state pass, and the clock-buffer density check now passes at both
-levels (top 8 against 8.20), so three of the four exit criteria are met. The miss stands
-in `signoff/pending` with its figure and cause. `make handoff RELEASE=1` built the
-hand-off views from that run at commit 604f506 (`doc/release.rst`).
+Release run 8 is a clean rebuild by `make -j2 signoff THREADS=6 JOBS=8` from a fresh clone
+at commit 7814c69 with an empty build folder (`runs/release.rst`, 2 h 8 min). It gives
+`SIGNOFF PASS iqt_carrier` and `SIGNOFF PASS iqt_top`, and all 18 of the project's own
+checks pass on its databases and netlists: flat timing, IR at 1.2 times the virus
+activity, the clock-buffer density at both levels, scan shift, MBIST on all ten macros and
+four-state. The four exit criteria are met, so release 1.0 is **signed off** at commit
+7814c69. `make handoff RELEASE=1` built the hand-off views from that run with a clean
+manifest (`doc/release.rst`).
 
-The figures below come from release run 7. The commits after 604f506 change only
-documents, run records, pictures and the pending list. Release runs 1 to 6 are earlier
-rebuilds; release run 4 (commit a3090b4) signed off both levels with the older tree, which
-failed the density check.
+The figures below come from release run 8. The commits after 7814c69 change only
+documents, run records, pictures, the sign-off record (`runs/signoff.csv`, written by that
+run's `--record`) and the pending list. Release runs 1 to 7 are earlier rebuilds (release
+run 4 signed off with an older tree that failed the density check, and release run 7
+missed on the slew of one pin).
 
-| Target | Specification | Measured (release run 7) |
+| Target | Specification | Measured (release run 8) |
 |---|---|---|
 | Throughput | 4 samples per cycle | 4.000 (bench `test=virus`) |
 | Update latency | within 1,500 cycles of window close | 788 cycles worst case |
 | Solver and projection idle in the virus run | never idle | 0 and 0 cycles (upper bound) |
 | clk_core setup at SS, partition | 1.0 GHz, slack >= 0 | +27.7 ps, extracted, 5% OCV |
 | Hold, partition | >= 0 in every mode and corner | +11.5 ps at FF |
-| clk_core setup at SS, top | 1.0 GHz, slack >= 0 | +11.4 ps |
-| Hold, top | >= 0 in every mode and corner | +6.1 ps at FF |
-| Flat timing, both levels | slack >= 0 in every mode | setup +11.4 ps, hold +6.1 ps |
-| Clock-pin slew at TT | at most 60 ps | partition 38.0 ps, top 32.0 ps |
-| Skew at port registers | 50 ps | partition 23.7 ps, top 32.7 ps |
-| Data slew | at most 320 ps | partition passes; top 342.4 ps on one pin (open) |
+| clk_core setup at SS, top | 1.0 GHz, slack >= 0 | +11.3 ps |
+| Hold, top | >= 0 in every mode and corner | +3.9 ps at FF |
+| Flat timing, both levels | slack >= 0 in every mode | setup +11.3 ps, hold +3.9 ps |
+| Clock-pin slew at TT | at most 60 ps | partition 38.0 ps, top 32.4 ps |
+| Skew at port registers | 50 ps (500 ps in shift) | partition 23.7 ps; top 26.0 ps (33.9 ps in shift) |
+| Data slew | at most 320 ps | partition 310.9 ps, top 316.0 ps |
 | Routing, DRC and LVS | clean, no class of error beyond a stock block's | pass at both levels |
 | Partition size | about 25,000 placed instances | 29,487 cells and 1,388 taps (SUBBANDS = 8) |
-| Top's own size | about 16,000 placed instances (plan corrected to 44,000) | 40,958 placed cells |
+| Top's own size | about 16,000 placed instances (plan corrected to 44,000) | 40,945 placed cells |
 | Partition outline | rectangle 1.3:1 at 54%, 9,030 to 9,215 um2 | 9,120.7 um2, 1.293; 59.0% final |
 | Top outline | at most 60,300 um2 | 58,541 um2 |
 | Channels | at most 12 um; only repeaters, clock buffers, input registers | 10.0 and 10.8 um; contents pass |
@@ -69,25 +68,21 @@ failed the density check.
 
 Closed in this pass:
 
-- the clock-buffer density rule at the top (15 against 9.09 in release run 4, 8 against
-  8.20 now): the band holds 95% of the top's clock buffers on 68% of its placeable area,
-  so the tree builder now keeps the check's own count of every square, puts every buffer
-  above the leaves on the free legal site within 20 um whose fullest square holds the
-  fewest, keeps each driver in its own region and makes every counted cell FIRM; drivers
-  are sized for equal stage delay, which cut the balance pads from 61 to 24
-  (`runs/top_cts.rst`, top runs 43a to 43o);
-- the one setup path that the new tree left short (-9.6 ps in release run 6): the ECO
-  moves its capture register to another lattice leaf within 10 um, since every leaf
-  carries the same ungated clock (`runs/signoff.rst`, top runs 44 and 45);
-- review cases K2 and K3 of the review of the changed clock plan (`doc/design_review.rst`).
+- the data slew at the top (342.4 ps against 320 ps in release run 7): the crossings from
+  the channel repeaters near the east edge detour up the partitions' east edge on M2 and
+  M3, and the ECO's `repair_design` had cut them behind their repeaters with a BUFx2 that
+  then drove the whole detour. The ECO now sizes the buffer and inverter drivers of nets
+  over its margin in place and keeps those nets from `repair_design` (`runs/signoff.rst`,
+  top run 46); the worst pin now reads 316.0 ps.
+
+Closed in the pass before: the clock-buffer density at the top (15 against 9.09 in release
+run 4, 8 against 8.20 now, `runs/top_cts.rst`), the setup path that the new tree left
+short, by a move of its capture register to another lattice leaf, and review cases K2 and
+K3 (`doc/design_review.rst`).
 
 Open, with figures in `signoff/pending`:
 
-- one data pin over the slew limit at the top (342.4 ps against 320 at SS, `place5408/A`):
-  a BUFx2 drives a 117 um crossing over `u_carrier2`, and neither the ECO's slew repair,
-  now with 20% to spare, nor the threshold swaps reach it; the fix needs a stronger
-  driver or a repeater before the crossing at placement, which release run 7 did not try;
-- the top's own logic at 40,958 placed cells against the 16,000 first planned; the plan
+- the top's own logic at 40,945 placed cells against the 16,000 first planned; the plan
   gives the count by unit and corrects the estimate (`doc/plan.rst`, Size);
 - scan lockups were tried and left out (`runs/top_scan.rst`); two partition mutants stay
   as survivors that no port shows (`runs/mutants.rst`).
@@ -97,8 +92,14 @@ Weaknesses found and not mended:
 - the density check counts squares stepped by 1 um from the core's corner; a square at
   any position holds up to 12 clock cells at the top and 6 in the partition, over their
   limits of 8.20 and 5.20 (review case K1, `runs/top_cts.rst`);
-- the top's hold margin is thin (+6.1 ps), and the tree is balanced on placement estimates:
-  routed, the band's upper-level clock nets carry up to 50% more wire than estimated.
+- the top's margins are thin: hold +3.9 ps at FF, and 4 ps of data slew at `place5409/A`,
+  a crossing that the ECO's whole reroute raised from under 256 ps to 316.0 ps; the tree
+  is balanced on placement estimates, which read the band's upper-level clock wires up to
+  a third short;
+- sign-off does not judge the slew at the partitions' input pins, whose views carry no
+  limit; a probe with the flow's OpenSTA and a design-wide limit of 320 ps (not committed)
+  read 223.0 ps at worst on release run 8 and 386.1 ps on release run 7
+  (`u_carrier2/scan_in[0]`), and no own check reads them.
 
 ## Tools
 
