@@ -80,10 +80,11 @@ run 4, 8 against 8.20 now, `runs/top_cts.rst`), the setup path that the new tree
 short, by a move of its capture register to another lattice leaf, and review cases K2 and
 K3 (`doc/design_review.rst`).
 
-Open, with figures in `signoff/pending`:
+Open:
 
-- the top's own logic at 40,945 placed cells against the 16,000 first planned; the plan
-  gives the count by unit and corrects the estimate (`doc/plan.rst`, Size);
+- the top's own logic at 40,945 placed cells against the 16,000 first planned, which
+  stands in `signoff/pending`; the plan gives the count by unit and corrects the estimate
+  (`doc/plan.rst`, Size);
 - scan lockups were tried and left out (`runs/top_scan.rst`); two partition mutants stay
   as survivors that no port shows (`runs/mutants.rst`).
 
