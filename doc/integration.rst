@@ -130,44 +130,48 @@ the clocks' own uncertainty (30 ps on clk_core and 60 ps on clk_cfg for setup, 8
 hold). tck crosses to the other clocks only through two-stage synchronizers.
 
 Insertion delay from each clock pin to the block's own registers is given below as the mean
-arrival with its range, in the func mode of the top's sign-off run of release run 6. The
+arrival with its range, in the func mode of the top's sign-off run of release run 8. The
 means are sign-off's clocks figures, and the ranges come from its timing tables, which list
 the clock arrival at every register.
 
 =========  ==========  =========================  =========================  =========================
 Clock      Registers   SS                         TT                         FF
 =========  ==========  =========================  =========================  =========================
-clk_core   7,078       423.8 ps (388.0 to 463.5)  318.7 ps (290.7 to 352.0)  258.7 ps (234.3 to 288.0)
-clk_cfg    425         394.8 ps (388.0 to 402.6)  291.5 ps (286.3 to 297.3)  231.9 ps (226.9 to 238.6)
-tck        87          256.4 ps (249.7 to 261.9)  198.1 ps (192.2 to 200.6)  164.3 ps (158.9 to 166.8)
+clk_core   7,078       416.7 ps (381.3 to 457.1)  313.0 ps (285.4 to 347.0)  253.9 ps (229.9 to 283.7)
+clk_cfg    425         398.3 ps (391.5 to 405.5)  293.8 ps (288.4 to 300.0)  233.7 ps (228.0 to 240.7)
+tck        87          269.1 ps (262.7 to 275.9)  209.2 ps (203.5 to 211.6)  174.2 ps (169.0 to 176.7)
 =========  ==========  =========================  =========================  =========================
 
-clk_cfg's registers are clocked 29.0 ps before clk_core's mean at SS and 26.9 ps before it
+clk_cfg's registers are clocked 18.4 ps before clk_core's mean at SS and 20.2 ps before it
 at FF. Sign-off's clocks check of the same run counts the port registers, from which the
 budgets count, against these means. Their worst distance from the mean in the func mode is:
 
 =========  ==============  ========  ========  ========  ======================================
 Clock      Port registers  SS        TT        FF        Worst register
 =========  ==============  ========  ========  ========  ======================================
-clk_core   236             26.4 ps   21.4 ps   18.5 ps   ``u_engine.u_solver.edge_queue[124]``
-clk_cfg    110             6.8 ps    5.2 ps    5.0 ps    ``u_axi.aw_addr[7]``
-tck        22              6.6 ps    5.8 ps    5.2 ps    ``u_tap.dr[31]``
+clk_core   236             26.0 ps   21.1 ps   18.2 ps   ``u_engine.u_solver.edge_queue[124]``
+clk_cfg    110             6.8 ps    5.4 ps    5.7 ps    ``u_axi.aw_addr[7]``
+tck        22              6.8 ps    5.6 ps    5.1 ps    ``u_tap.tdo``
 =========  ==============  ========  ========  ========  ======================================
 
-Every worst register is clocked early. At FF the worst clk_cfg register is
-``u_axi.s_axi_rdata[31]``. Sign-off's limit on clk_core is 50 ps in the func and bist
-modes and 500 ps in the shift mode. The worst figure over all modes is 34.3 ps (shift, SS,
-``u_engine.u_solver.token[43]``).
+The worst register is named at SS. Every worst register is clocked early except
+``u_tap.tdo``, which is clocked 6.8 ps late at SS, and at TT and FF the worst tck register
+is ``u_tap.dr[31]``, clocked early. The worst clk_cfg register is ``u_axi.s_axi_rdata[26]``
+at TT and ``u_axi.s_axi_rdata[31]`` at FF. Sign-off's limit on clk_core is 50 ps in the
+func and bist modes and 500 ps in the shift mode. The worst figure over all modes is
+33.9 ps (shift, SS, ``u_engine.u_solver.token[43]``).
 
 The partitions hang on the same clk_core tree, each behind a trunk of its own, and
-sign-off does not report their clock pins. The flow's clock-tree stage of release run 6,
+sign-off does not report their clock pins. Release runs 6 to 8 build the same tree from the
+same placement. The flow's clock-tree stage of release run 6,
 on estimated parasitics, puts the four pins at 263.4 to 275.4 ps at SS and 160.6 to
 163.6 ps at FF. The flat timing of release run 6, with extracted parasitics, reaches all
 four partitions. At SS it passes the last top buffer ahead of them
 (``clk_core_trunk_u_carrier0_leaf`` to ``clk_core_trunk_u_carrier3_leaf``) at 228.9 to
 249.7 ps on early clock paths and 259.4 to 282.6 ps on late ones.
 
-Behind its pin, the partition's sign-off run of release run 6 gives a mean insertion of
+Behind its pin, the partition's sign-off run of release run 6 (the same partition database
+as release runs 7 and 8) gives a mean insertion of
 217.9 ps at SS, 159.5 ps at TT and 127.9 ps at FF. Its timing views, which the top's
 sign-off reads, put the 374 port registers at 133.1 to 202.5 ps at SS, 102.5 to 159.8 ps
 at TT and 85.4 to 136.2 ps at FF on the rising edge. The flat timing agrees with the views.
