@@ -6,6 +6,7 @@ read_db $level_dir/5_2_route.odb
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/partition_edges.tcl
 source $::env(FLOW_DIR)/net_names.tcl
+source $::env(FLOW_DIR)/slew_violators.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_dont_use $dont_use_cells
@@ -98,15 +99,10 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   set slew_limit [sta::max_slew_check_limit]
   set slew_target [expr {(1 - $slew_margin / 100.0) * $slew_limit}]
   set_max_transition $slew_target [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set over_nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
-      set net [get_nets -of_objects [get_pins $name]]
-      dict set over_nets [get_full_name $net] $net
-    }
+  foreach name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    dict set over_nets [get_full_name $net] $net
   }
   # A larger driver loads its own input net more, so that net counts too.
   proc net_slew {net} {

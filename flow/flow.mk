@@ -185,14 +185,14 @@ $(1)/5_2_route.odb: $(1)/5_2_route.hash
 	$(4) $$(OPENROAD) -exit $$(FLOW)/detail_route.tcl > $(1)/logs/5_2_route.log 2>&1
 
 $(1)/5_3_eco.hash: $(1)/5_2_route.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/eco.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/eco.tcl $$(FLOW)/slew_violators.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/partition_edges.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_3_eco.odb: $(1)/5_3_eco.hash
 	$(4) STAGE=5_2_route $$(OPENROAD) -exit $$(FLOW)/extract.tcl > $(1)/logs/5_3_extract.log 2>&1
 	$(4) $$(OPENROAD) -exit $$(FLOW)/eco.tcl > $(1)/logs/5_3_eco.log 2>&1
 
 $(1)/5_4_swap.hash: $(1)/5_3_eco.odb flow-force
-	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/vt_swap.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
+	@$$(STAMP) $$@ $$< $(2) $$(FLOW)/extract.tcl $$(FLOW)/net_names.tcl $$(FLOW)/vt_swap.tcl $$(FLOW)/slew_violators.tcl $$(FLOW)/partition_view.tcl $$(FLOW)/libs.tcl $$(FLOW)/$(3)
 
 $(1)/5_4_swap.odb: $(1)/5_4_swap.hash
 	$(4) STAGE=5_3_eco $$(OPENROAD) -exit $$(FLOW)/extract.tcl > $(1)/logs/5_4_extract.log 2>&1

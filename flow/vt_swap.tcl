@@ -5,6 +5,7 @@ set report_dir $level_dir/reports
 read_db $level_dir/5_3_eco.odb
 source $::env(FLOW_DIR)/libs.tcl
 source $::env(FLOW_DIR)/net_names.tcl
+source $::env(FLOW_DIR)/slew_violators.tcl
 foreach corner $corners {
   read_spef -corner $corner $level_dir/5_3_eco.spef
 }
@@ -60,19 +61,6 @@ proc path_cells {path_end} {
 # SLEW
 # A pin over the slew limit after the reroute gets its net's driver in L, whose lower
 # output resistance sharpens the edge.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} {
-      lappend pins $name
-    }
-  }
-  return [lsort -unique $pins]
-}
-
 set slew_swaps 0
 foreach name [slew_violators] {
   set pin [get_pins $name]
