@@ -533,6 +533,12 @@ under the ECO's margin before the reroute, so 4 ps is all that is left there.
 
 The record that the run's ``--record`` wrote is committed as ``runs/signoff.csv``.
 
+Commit b5d3bf1 moved the parse of the slew-violator report, which the ECO and the threshold
+swaps both use, into ``flow/slew_violators.tcl``. Both stages were run again with it on
+release run 8's detailed route at six threads, and wrote databases byte for byte those of
+release run 8 (``5_3_eco.odb`` and ``5_4_swap.odb``). The stages after them were not run
+again.
+
 Figures against release runs 4 and 7:
 
 ========================  ==============  ==============  ==============

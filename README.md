@@ -28,9 +28,11 @@ four-state. The four exit criteria are met, so release 1.0 is **signed off** at 
 7814c69. `make handoff RELEASE=1` built the hand-off views from that run with a clean
 manifest (`doc/release.rst`).
 
-The figures below come from release run 8. The commits after 7814c69 change only
-documents, run records, pictures, the sign-off record (`runs/signoff.csv`, written by that
-run's `--record`) and the pending list. Release runs 1 to 7 are earlier rebuilds (release
+The figures below come from release run 8. The commits after 7814c69 change documents,
+run records, pictures, the sign-off record (`runs/signoff.csv`, written by that run's
+`--record`) and the pending list, and one (commit b5d3bf1) moves a shared report parse of
+the ECO and threshold-swap stages into a file of its own; rerun on release run 8's route,
+both stages wrote the same databases byte for byte. Release runs 1 to 7 are earlier rebuilds (release
 run 4 signed off with an older tree that failed the density check, and release run 7
 missed on the slew of one pin).
 
