@@ -30,7 +30,7 @@ manifest (`doc/release.rst`).
 
 The figures below come from release run 8. The commits after 7814c69 change documents,
 run records, pictures, the sign-off record (`runs/signoff.csv`, written by that run's
-`--record`) and the pending list, and one (commit b5d3bf1) moves a shared report parse of
+`--record`) and the pending list, and one (commit b5d3bf1) moves a report parse common to
 the ECO and threshold-swap stages into a file of its own; rerun on release run 8's route,
 both stages wrote the same databases byte for byte. Release runs 1 to 7 are earlier rebuilds (release
 run 4 signed off with an older tree that failed the density check, and release run 7
