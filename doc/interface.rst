@@ -239,7 +239,7 @@ North pins are on M5 and west pins on M4.
 
 A request driven while ``st_gnt`` was 0 two cycles before is ignored. A request in the
 same cycle as ``start`` is served normally. A read returns no ``st_rvalid`` if ``rst_n`` is
-0 in the cycle of its request or in either of the two cycles after it.
+0 in any cycle from two before its request to two after it.
 
 The top ignores a ``win_done`` pulse that the partition drives in the cycle of
 ``start``, so a window that closes just before a start is never counted by the new run.
