@@ -1,5 +1,4 @@
 import argparse
-from bisect import bisect_left
 import math
 import os
 
@@ -98,70 +97,6 @@ def free(point):
     return in_core and on_row and not any(b[0] - 1 < x < b[2] + 1 and b[1] - 1 < y < b[3] + 1 for b in macros)
 
 
-# Every clock buffer stands on a free legal site and is FIRM, so that the legalizer and
-# the repairs after it leave each buffer in the square where it was counted.
-occupied = {}
-for inst in block.getInsts():
-    if inst.getMaster().isBlock() or not inst.isPlaced():
-        continue
-    body = box_um(inst.getBBox())
-    for index in range(int(round((body[1] - core[1]) / row_height)), int(round((body[3] - core[1]) / row_height))):
-        occupied.setdefault(index, []).append((body[0], body[2]))
-for spans in occupied.values():
-    spans.sort()
-starts = {index: [span[0] for span in spans] for index, spans in occupied.items()}
-fence_boxes = [box for _, boxes in fences for box in boxes]
-
-
-def site_free(index, left, right):
-    if not any(low <= left + 1e-6 and right <= high + 1e-6 for low, high, _ in row_spans.get(index, [])):
-        return False
-    bottom = core[1] + index * row_height
-    top = bottom + row_height
-    for box in fence_boxes:
-        inside = box[0] <= left + 1e-6 and right <= box[2] + 1e-6 and box[1] <= bottom + 1e-6 and top <= box[3] + 1e-6
-        apart = right <= box[0] + 1e-6 or left >= box[2] - 1e-6 or top <= box[1] + 1e-6 or bottom >= box[3] - 1e-6
-        if not inside and not apart:
-            return False
-    spans = occupied.get(index, [])
-    after = bisect_left(starts.get(index, []), right - 1e-6)
-    return after == 0 or spans[after - 1][1] <= left + 1e-6
-
-
-def legal_site(point, width, reach=1.0):
-    """The left edge and row of a free site for a cell of this width whose centre lies
-    on the point's row within the reach of the point, nearest first, or None."""
-    index = int((point[1] - core[1]) / row_height)
-    left = core[0] + round((point[0] - width / 2 - core[0]) / site_width) * site_width
-    for step in sorted(range(-int(reach / site_width), int(reach / site_width) + 1), key=abs):
-        x = left + step * site_width
-        if site_free(index, x, x + width):
-            return x, index
-    return None
-
-
-def take_site(inst, x, index):
-    width = inst.getMaster().getWidth() / units
-    orient = next(orient for low, high, orient in row_spans[index] if low <= x + 1e-6 and x + width <= high + 1e-6)
-    inst.setPlacementStatus("PLACED")
-    inst.setOrient(orient)
-    inst.setLocation(int(round(x * units)), int(round((core[1] + index * row_height) * units)))
-    inst.setPlacementStatus("FIRM")
-    spans = occupied.setdefault(index, [])
-    at = bisect_left(starts.setdefault(index, []), x)
-    spans.insert(at, (x, x + width))
-    starts[index].insert(at, x)
-    return centre(box_um(inst.getBBox()))
-
-
-def release_site(inst):
-    body = box_um(inst.getBBox())
-    index = int(round((body[1] - core[1]) / row_height))
-    at = starts[index].index(next(start for start in starts[index] if abs(start - body[0]) < 1e-6))
-    del starts[index][at]
-    del occupied[index][at]
-
-
 def is_sram(cell):
     return cell.isBlock() and cell.getName().startswith("fakeram")
 
@@ -187,34 +122,103 @@ def is_gate(cell):
     return any(term.getName() == "GCLK" for term in cell.getMTerms())
 
 
-# NEW CELLS
-# Every new net is a clock net. The density rule counts the buffers whose centres lie in
-# each 10 um square, on 1 um steps from the core's corner, so the same count is kept here
-# for every square. A leaf keeps its lattice spot, and a buffer above the leaves takes
-# the legal site within the spread setting whose fullest square holds the fewest,
-# nearest first. A buffer inside a fence joins the fence's group, since the legalizer
-# would otherwise push it out. The clock-gate copies are not counted by the rule and are
-# left to the legalizer.
+# SLOTS
+# Every clock buffer and inverter stands on one of the slots that the floorplan keeps
+# free, a placeholder cell 49 sites apart on every 19th row. The slots are 2.646 um apart
+# in x and 5.13 um in y, so a 10 um square at any position meets at most four slot
+# columns and two slot rows, and the density rule's count in any square is the count in
+# some block of 4 x 2 slots. Each cell takes the nearest free slot, where a slot whose
+# fullest block would exceed the target counts as further away, and is FIRM, so that the
+# legalizer and the repairs after it leave it there. A cell inside a fence joins the fence's group,
+# since the legalizer would otherwise push it out. The clock-gate copies are not counted
+# by the rule and are left to the legalizer.
 WINDOW = 10
-bins_x = int(math.ceil(core[2] - core[0]))
-bins_y = int(math.ceil(core[3] - core[1]))
-squares = [[0] * bins_x for _ in range(bins_y)]
+slot_target = int(setting("clock_slot_target"))
+slot_penalty = float(setting("clock_slot_penalty_um"))
+slot_pitch_x = int(setting("clock_slot_sites")) * site_width
+slot_pitch_y = int(setting("clock_slot_rows")) * row_height
+slot_columns = int(WINDOW // slot_pitch_x) + 1
+slot_rows = int(WINDOW // slot_pitch_y) + 1
+slots = {}
+for inst in block.getInsts():
+    if inst.getName().startswith("clock_slot_"):
+        column, row = (int(part) for part in inst.getName().split("_")[2:4])
+        slots[(column, row)] = inst
+if not slots:
+    raise SystemExit("clock_tree_top: the database has no clock slots")
+slot_origin = (min(centre(box_um(inst.getBBox()))[0] - column * slot_pitch_x for (column, _), inst in slots.items()),
+               min(centre(box_um(inst.getBBox()))[1] - row * slot_pitch_y for (_, row), inst in slots.items()))
+block_counts = {}
 
 
-def origins(point):
-    column = min(bins_x - 1, max(0, int(point[0] - core[0])))
-    row = min(bins_y - 1, max(0, int(point[1] - core[1])))
-    return [(r, c) for r in range(max(0, row - WINDOW + 1), min(row, bins_y - WINDOW) + 1)
-            for c in range(max(0, column - WINDOW + 1), min(column, bins_x - WINDOW) + 1)]
+def slot_blocks(key):
+    column, row = key
+    return [(c, r) for c in range(column - slot_columns + 1, column + 1) for r in range(row - slot_rows + 1, row + 1)]
 
 
-def fullest(point):
-    return max(squares[r][c] for r, c in origins(point))
+def crowd(key):
+    return max(block_counts.get(origin, 0) for origin in slot_blocks(key))
 
 
-def count(point, step=1):
-    for r, c in origins(point):
-        squares[r][c] += step
+def occupy(key):
+    for origin in slot_blocks(key):
+        block_counts[origin] = block_counts.get(origin, 0) + 1
+
+
+def choose_slot(point, reach, nearest=False, home=None):
+    """The free slot within the reach that is nearest, where a slot whose fullest block
+    would exceed the target counts the penalty setting further away, as (excess, key).
+    With nearest, only the distance counts, and with home, only slots in that region.
+    None where no slot is free."""
+    columns = range(math.floor((point[0] - reach - slot_origin[0]) / slot_pitch_x),
+                    math.ceil((point[0] + reach - slot_origin[0]) / slot_pitch_x) + 1)
+    rows = range(math.floor((point[1] - reach - slot_origin[1]) / slot_pitch_y),
+                 math.ceil((point[1] + reach - slot_origin[1]) / slot_pitch_y) + 1)
+    best = None
+    for column in columns:
+        for row in rows:
+            if (column, row) not in slots:
+                continue
+            spot = (slot_origin[0] + column * slot_pitch_x, slot_origin[1] + row * slot_pitch_y)
+            away = distance(spot, point)
+            if away > reach or home is not None and region(spot) != home:
+                continue
+            over = 0 if nearest else max(0, crowd((column, row)) + 1 - slot_target)
+            if best is None or (away + over * slot_penalty, over) < best[0]:
+                best = ((away + over * slot_penalty, over), (column, row))
+    return None if best is None else (best[0][1], best[1])
+
+
+def take_slot(inst, key):
+    holder = slots.pop(key)
+    body = box_um(holder.getBBox())
+    width = inst.getMaster().getWidth() / units
+    left = core[0] + round(((body[0] + body[2]) / 2 - width / 2 - core[0]) / site_width) * site_width
+    inst.setPlacementStatus("PLACED")
+    if inst.getGroup() is not None:
+        inst.getGroup().removeInst(inst)
+    inst.setOrient(holder.getOrient())
+    inst.setLocation(int(round(left * units)), holder.getBBox().yMin())
+    inst.setPlacementStatus("FIRM")
+    odb.dbInst_destroy(holder)
+    occupy(key)
+    point = centre(box_um(inst.getBBox()))
+    join_fence(inst, point)
+    return point
+
+
+def slot_near(name, point, nearest=False):
+    """The best slot within the spread and in the point's own region, since a band driver
+    set below the band was taken into the margin's subtree, and its registers were fed
+    down the channel and back. Slots further away are tried only where none is free:
+    taken for every cell over the target, they added 300 ps to the tree (top run 48b).
+    A repeater on a feed line over a partition finds its slot beyond the partition."""
+    for home in ((None,) if nearest else (region(point), None)):
+        for reach in (spread, 2 * spread, 4 * spread, 8 * spread, 16 * spread):
+            found = choose_slot(point, reach, nearest, home)
+            if found is not None:
+                return found[1]
+    raise SystemExit(f"clock_tree_top: no free clock slot near {name} at ({point[0]:.1f}, {point[1]:.1f})")
 
 
 def clear_spot(point):
@@ -237,64 +241,6 @@ def place(inst, point):
     join_fence(inst, (x, y))
 
 
-def spread_site(point, width):
-    """The legal site within the spread and in the point's own region whose fullest
-    square holds the fewest clock buffers, nearest first, as (fullest, distance, left
-    edge, row), or None. A band driver set below the band was taken into the margin's
-    subtree, and its registers were fed down the channel and back."""
-    reach = int(spread)
-    home = region(point)
-    spots = [(point[0] + dx, point[1] + dy) for dx in range(-reach, reach + 1)
-             for dy in range(-reach, reach + 1) if abs(dx) + abs(dy) <= spread]
-    scored = sorted((fullest(spot), distance(spot, point), spot) for spot in spots
-                    if free(spot) and region(spot) == home)
-    best = None
-    for score, away, spot in scored:
-        if best is not None and score > best[0]:
-            break
-        site = legal_site(spot, width, 0.5)
-        if site is not None:
-            # The site's own centre can lie in the next 1 um bin.
-            here = (site[0] + width / 2, core[1] + (site[1] + 0.5) * row_height)
-            found = (fullest(here), distance(here, point)) + site
-            if best is None or found < best:
-                best = found
-            if found[0] <= score:
-                break
-    return best
-
-
-def leaf_site(point, width):
-    """A legal site whose centre stays in the lattice point's 1 um bin, so that the
-    leaves keep four to a square, else the emptiest within 2 um."""
-    home = (int(point[0] - core[0]), int(point[1] - core[1]))
-    for dy in sorted((k * row_height for k in range(-3, 4)), key=abs):
-        index = int((point[1] + dy - core[1]) / row_height)
-        if int((index + 0.5) * row_height) != home[1]:
-            continue
-        left = core[0] + round((point[0] - width / 2 - core[0]) / site_width) * site_width
-        for step in sorted(range(-10, 11), key=abs):
-            x = left + step * site_width
-            if int(x + width / 2 - core[0]) == home[0] and site_free(index, x, x + width):
-                return x, index
-    spots = [(point[0] + dx, point[1] + dy) for dx in (-2, -1, 0, 1, 2) for dy in (-2, -1, 0, 1, 2)]
-    for score, away, spot in sorted((fullest(spot), distance(spot, point), spot) for spot in spots if free(spot)):
-        site = legal_site(spot, width, 0.5)
-        if site is not None:
-            return site
-    return None
-
-
-def nearest_site(point, width):
-    """The free legal site nearest the point, for the trunk, whose arms must stay equal."""
-    for rows in range(0, 40):
-        for dy in sorted({rows * row_height, -rows * row_height}):
-            site = legal_site((point[0], point[1] + dy), width, 2.0)
-            if site is not None:
-                return site
-    return None
-
-
 def join_fence(inst, point):
     for group, boxes in fences:
         if any(b[0] <= point[0] <= b[2] and b[1] <= point[1] <= b[3] for b in boxes):
@@ -303,31 +249,17 @@ def join_fence(inst, point):
             group.addInst(inst)
 
 
-movable = {}
-off_site = []
 keep_line = False
 
 
-def add_buffer(name, cell, point, leaf=False):
-    width = cell.getWidth() / units
-    if keep_line:
-        site = nearest_site(point, width)
-    else:
-        site = leaf_site(point, width) if leaf else spread_site(point, width)
-    if site is None:
-        # A repeater on a feed line over a partition goes to the nearest free site.
-        site = nearest_site(clear_spot(point), width)
+displacements = []
+
+
+def add_buffer(name, cell, point):
     inst = odb.dbInst_create(block, cell, name)
-    if site is None:
-        place(inst, point)
-        off_site.append(name)
-    else:
-        point = take_site(inst, *site[-2:])
-        join_fence(inst, point)
-    point = centre(box_um(inst.getBBox()))
-    count(point)
-    if not leaf:
-        movable[name] = (inst, point)
+    wanted = point
+    point = take_slot(inst, slot_near(name, point, nearest=keep_line))
+    displacements.append((distance(point, wanted), name))
     net = odb.dbNet_create(block, name)
     net.setSigType("CLOCK")
     inst.findITerm("Y").connect(net)
@@ -409,7 +341,7 @@ def drive(name, cell_load, loads, point, leaf=False, cell=None):
         point = nudged[0] if nudged else min((load.point for load in loads), key=lambda p: distance(p, point))
     near = [load for load in loads if distance(point, load.point) <= segment]
     wire = sum(distance(point, load.point) for load in near) * WIRE_FF_PER_UM * STEINER_SHARE
-    driver, point = add_buffer(name, cell or sized(cell_load + wire + INPUT_FF * (len(loads) - len(near))), point, leaf)
+    driver, point = add_buffer(name, cell or sized(cell_load + wire + INPUT_FF * (len(loads) - len(near))), point)
     for number, load in enumerate(loads):
         if load in near:
             attach(load.iterm, output(driver))
@@ -626,63 +558,28 @@ for clock in clocks:
     for top in register_levels(clock, leaves):
         attach(top.iterm, chain(f"{clock}_feed_{region(top.point)}", port_point(clock), top.point, output(root)))
 
-# DENSITY REPAIR
-# A driver placed early could not see the ones placed after it. The limit is twice the
-# mean over the placeable area, and the pads of the cts stage only raise it, so the
-# tree's own whole part of that limit is the target. Each square above it gives up the
-# buffer above the leaves whose move within the spread finds the emptiest square, until
-# none is left or none can move.
+# CELLS BEFORE THE TREE
+# Buffers and inverters that were on the clock nets before the tree (the TAP's inverted
+# tck, say) count as well, so each moves to a slot of its own.
 placeable = (core[2] - core[0]) * (core[3] - core[1]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in macros)
-# The map is counted again from the database, so that buffers and inverters that were on
-# the clock nets before the tree (the TAP's inverted tck, say) count as well. They are
-# made FIRM like the rest, so that no later legalization moves them into a full square.
-squares = [[0] * bins_x for _ in range(bins_y)]
 cells = 0
+moved = 0
 for inst in block.getInsts():
     if inst.getMaster().getName().startswith(("BUF", "INV")) and any(
             iterm.getNet() is not None and iterm.getNet().getSigType() == "CLOCK" for iterm in inst.getITerms()):
-        count(centre(box_um(inst.getBBox())))
         cells += 1
-        if inst.getPlacementStatus() == "PLACED" and inst.getName() not in off_site:
-            inst.setPlacementStatus("FIRM")
-target = math.floor(2 * cells * WINDOW ** 2 / placeable)
-stuck = set()
-moves = 0
-while True:
-    worst = max(((squares[r][c], r, c) for r in range(bins_y - WINDOW + 1) for c in range(bins_x - WINDOW + 1)
-                 if (r, c) not in stuck), default=(0, 0, 0))
-    if worst[0] <= target:
-        break
-    _, row, column = worst
-    inside = [(name, inst, point) for name, (inst, point) in movable.items()
-              if row <= int(point[1] - core[1]) < row + WINDOW and column <= int(point[0] - core[0]) < column + WINDOW]
-    best = None
-    for name, inst, point in inside:
         if inst.getPlacementStatus() != "FIRM":
-            continue
-        old_site = (inst.getBBox().xMin() / units, int(round((inst.getBBox().yMin() / units - core[1]) / row_height)))
-        release_site(inst)
-        count(point, -1)
-        site = spread_site(point, inst.getMaster().getWidth() / units)
-        count(point)
-        take_site(inst, *old_site)
-        if site is not None and site[0] < target and (best is None or site[:2] < best[0][:2]):
-            best = (site, name, inst, point)
-    if best is None:
-        stuck.add((row, column))
-        continue
-    site, name, inst, point = best
-    count(point, -1)
-    release_site(inst)
-    if inst.getGroup() is not None:
-        inst.getGroup().removeInst(inst)
-    spot = take_site(inst, *site[-2:])
-    join_fence(inst, spot)
-    count(spot)
-    movable[name] = (inst, spot)
-    moves += 1
-left = max(squares[r][c] for r in range(bins_y - WINDOW + 1) for c in range(bins_x - WINDOW + 1))
-print(f"clock_tree_top: {cells} clock buffers, target {target} a square, {moves} moves, fullest square {left}, "
-      f"{len(off_site)} buffers left to the legalizer")
+            take_slot(inst, slot_near(inst.getName(), centre(box_um(inst.getBBox()))))
+            moved += 1
+fullest = max(block_counts.values())
+over = sum(1 for value in block_counts.values() if value > slot_target)
+limit = 2 * cells * WINDOW ** 2 / placeable
+print(f"clock_tree_top: {cells} clock buffers on slots ({moved} moved there), fullest block of 4 x 2 slots {fullest}, "
+      f"{over} blocks over the target of {slot_target}, tree's own limit {limit:.2f}, {len(slots)} slots free")
+
+displacements.sort(reverse=True)
+print("clock_tree_top: distance from each new cell's point to its slot, "
+      + ", ".join(f"{sum(1 for away, _ in displacements if away > step)} over {step} um" for step in (5, 10, 20, 40))
+      + ", farthest " + ", ".join(f"{name} {away:.1f} um" for away, name in displacements[:5]))
 
 design.writeDb(args.out)

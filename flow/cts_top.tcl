@@ -4,6 +4,38 @@ set report_dir $level_dir/reports
 file mkdir $report_dir
 
 read_db $level_dir/4_1_tree.odb
+
+# CLOCK SLOTS
+# The slots that the tree left free (flow/clock_tree_top.py) are read and their
+# placeholders removed before the timer sees the design, since removing a cell while the
+# parasitics are estimated stops the estimator (EST-0104). Nothing is placed into the free
+# slots before the pads, because the legalizer runs only after the balance. A 10 um square
+# at any position meets at most a block of slot_columns x slot_rows slots, so the tree's
+# cells are counted in every such block.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_dbu [$site getWidth]
+set slot_pitch_x [expr {$clock_slot_sites * $site_dbu / double($units)}]
+set slot_pitch_y [expr {$clock_slot_rows * [$site getHeight] / double($units)}]
+set slot_columns [expr {int(10.0 / $slot_pitch_x) + 1}]
+set slot_rows [expr {int(10.0 / $slot_pitch_y) + 1}]
+array set slot_free {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_slot_(-?\d+)_(-?\d+)$} [$inst getName] -> column row]} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set slot_free($column,$row) [list $x $y [$box yMin] [$inst getOrient]]
+    set slot_x0 [expr {$x - $column * $slot_pitch_x}]
+    set slot_y0 [expr {$y - $row * $slot_pitch_y}]
+    odb::dbInst_destroy $inst
+  }
+}
+if {![array size slot_free]} {
+  error "cts_top: the tree left no clock slot free"
+}
+
 source $::env(FLOW_DIR)/libs.tcl
 set flow_test_free 1
 read_sdc $::env(SDC_FILE)
@@ -121,23 +153,13 @@ proc survey {root} {
 
 # PADS
 # A pad buffer goes in front of a load, near the line from the load's driver to the load.
-# Several pads for one load are spread evenly along that line. Each pad takes the legal
-# site, on the line or up to the pad offset setting aside from it, whose fullest 10 um
-# square holds the fewest clock buffers, counted as the density check counts them. Where
-# every such site is at the target, the pad may go up to the reach setting from the
-# line's midpoint. A pad inside a fence joins the fence's group, since the legalizer
-# would push it out.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+# Several pads for one load are spread evenly along that line. Each pad takes one of the
+# clock slots that the tree left free (flow/clock_tree_top.py), the nearest to its point
+# on the line within the pad reach setting, where a slot whose fullest block would exceed
+# the target counts the penalty setting further away. A pad inside a fence joins the
+# fence's group, since the legalizer would push it out.
 set pad_count 0
-set core_box [$block getCoreArea]
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
-  }
-}
+set pads_over 0
 
 proc spot {inst} {
   global units
@@ -145,32 +167,45 @@ proc spot {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
 }
 
-# SQUARES
-# Counts as the density check takes them: 1 um bins from the core's corner and every
-# 10 x 10 run of bins.
-set core_x [expr {[$core_box xMin] / double($units)}]
-set core_y [expr {[$core_box yMin] / double($units)}]
-set last_column [expr {int(ceil(([$core_box xMax] - [$core_box xMin]) / double($units))) - 10}]
-set last_row [expr {int(ceil(([$core_box yMax] - [$core_box yMin]) / double($units))) - 10}]
-proc window_origins {point} {
-  global core_x core_y last_row last_column
-  set column [expr {int([lindex $point 0] - $core_x)}]
-  set row [expr {int([lindex $point 1] - $core_y)}]
+proc slot_key {point} {
+  global slot_x0 slot_y0 slot_pitch_x slot_pitch_y
+  lassign $point x y
+  return [list [expr {int(round(($x - $slot_x0) / $slot_pitch_x))}] [expr {int(round(($y - $slot_y0) / $slot_pitch_y))}]]
+}
+
+proc slot_blocks {column row} {
+  global slot_columns slot_rows
   set origins {}
-  for {set r [expr {max(0, $row - 9)}]} {$r <= min($row, $last_row)} {incr r} {
-    for {set c [expr {max(0, $column - 9)}]} {$c <= min($column, $last_column)} {incr c} {
-      lappend origins $r,$c
+  for {set c [expr {$column - $slot_columns + 1}]} {$c <= $column} {incr c} {
+    for {set r [expr {$row - $slot_rows + 1}]} {$r <= $row} {incr r} {
+      lappend origins $c,$r
     }
   }
   return $origins
 }
-proc count_spot {point} {
-  global squares
-  foreach origin [window_origins $point] {
-    incr squares($origin)
+
+proc crowd {column row} {
+  global block_count
+  set fullest 0
+  foreach origin [slot_blocks $column $row] {
+    if {[info exists block_count($origin)] && $block_count($origin) > $fullest} {
+      set fullest $block_count($origin)
+    }
+  }
+  return $fullest
+}
+
+proc occupy {column row} {
+  global block_count
+  foreach origin [slot_blocks $column $row] {
+    incr block_count($origin)
   }
 }
-array set squares {}
+
+# Every buffer and inverter on a clock net counts, as the density check counts them. A
+# cell off its slot by more than a few sites would break the block count, so it stops
+# the stage.
+array set block_count {}
 set clock_cells 0
 foreach inst [$block getInsts] {
   if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
@@ -179,233 +214,91 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      count_spot [spot $inst]
+      set point [spot $inst]
+      lassign [slot_key $point] column row
+      set off [expr {abs([lindex $point 0] - $slot_x0 - $column * $slot_pitch_x) +
+                     abs([lindex $point 1] - $slot_y0 - $row * $slot_pitch_y)}]
+      if {$off > 0.1} {
+        error "cts_top: clock cell [$inst getName] stands [format %.3f $off] um off its slot"
+      }
+      occupy $column $row
       incr clock_cells
       break
     }
   }
 }
+puts "cts_top: $clock_cells clock buffers before the balance, [array size slot_free] slots free, pads kept to $clock_slot_target a block"
 
-# The density check's limit is twice the mean over the placeable area, and pads only
-# raise it, so the tree's own count sets the target that every pad keeps to where it can.
-set placeable [expr {[$core_box dx] * [$core_box dy] / double($units) / $units}]
-foreach box $blocked {
-  lassign $box left bottom right top
-  set placeable [expr {$placeable - ($right - $left) * ($top - $bottom)}]
-}
-set pad_target [expr {int(floor(2.0 * $clock_cells * 100 / $placeable))}]
-set pads_over 0
-puts "cts_top: $clock_cells clock buffers before the balance, [format %.0f $placeable] um2 placeable, pads kept to $pad_target a square"
-
-# The rows stop short of the macros, and a pad set down off the rows would be moved by
-# the legalizer to wherever there is room.
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($units)}]
-array set row_spans {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set index [expr {round(([$box yMin] - [$core_box yMin]) / double($units) / $row_height)}]
-  lappend row_spans($index) [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}] [$row getOrient]]
-}
-
-# Each pad takes a free legal site and is made FIRM, as the tree's buffers are, so that
-# the legalizer leaves it in the square where it was counted.
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($units)}]
-array set occupied {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set first [expr {round(([$box yMin] - [$core_box yMin]) / double($units) / $row_height)}]
-  set last [expr {round(([$box yMax] - [$core_box yMin]) / double($units) / $row_height)}]
-  for {set index $first} {$index < $last} {incr index} {
-    lappend occupied($index) [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
-  }
-}
-set fence_boxes {}
-foreach group [$block getGroups] {
-  if {[$group getRegion] ne "NULL"} {
-    foreach box [[$group getRegion] getBoundaries] {
-      lappend fence_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
-    }
-  }
-}
-
-proc site_free {index left right} {
-  global row_spans occupied fence_boxes core_y row_height
-  if {![info exists row_spans($index)]} {
-    return 0
-  }
-  set in_row 0
-  foreach span $row_spans($index) {
-    if {[lindex $span 0] <= $left + 1e-6 && $right <= [lindex $span 1] + 1e-6} {
-      set in_row 1
-    }
-  }
-  if {!$in_row} {
-    return 0
-  }
-  set bottom [expr {$core_y + $index * $row_height}]
-  set top [expr {$bottom + $row_height}]
-  foreach box $fence_boxes {
-    lassign $box x0 y0 x1 y1
-    set inside [expr {$x0 <= $left + 1e-6 && $right <= $x1 + 1e-6 && $y0 <= $bottom + 1e-6 && $top <= $y1 + 1e-6}]
-    set apart [expr {$right <= $x0 + 1e-6 || $left >= $x1 - 1e-6 || $top <= $y0 + 1e-6 || $bottom >= $y1 - 1e-6}]
-    if {!$inside && !$apart} {
-      return 0
-    }
-  }
-  if {[info exists occupied($index)]} {
-    foreach span $occupied($index) {
-      if {[lindex $span 0] < $right - 1e-6 && [lindex $span 1] > $left + 1e-6} {
-        return 0
+proc free_slot {point reach} {
+  global slot_free slot_x0 slot_y0 slot_pitch_x slot_pitch_y clock_slot_target clock_slot_penalty_um
+  lassign $point x y
+  set best {}
+  for {set column [expr {int(floor(($x - $reach - $slot_x0) / $slot_pitch_x))}]} \
+      {$column <= int(ceil(($x + $reach - $slot_x0) / $slot_pitch_x))} {incr column} {
+    for {set row [expr {int(floor(($y - $reach - $slot_y0) / $slot_pitch_y))}]} \
+        {$row <= int(ceil(($y + $reach - $slot_y0) / $slot_pitch_y))} {incr row} {
+      if {![info exists slot_free($column,$row)]} {
+        continue
+      }
+      set away [expr {abs($slot_x0 + $column * $slot_pitch_x - $x) + abs($slot_y0 + $row * $slot_pitch_y - $y)}]
+      if {$away > $reach} {
+        continue
+      }
+      set over [expr {max(0, [crowd $column $row] + 1 - $clock_slot_target)}]
+      set score [expr {$away + $over * $clock_slot_penalty_um}]
+      if {$best eq {} || $score < [lindex $best 1]} {
+        set best [list $over $score $column $row]
       }
     }
   }
-  return 1
-}
-
-proc legal_site {point width} {
-  global core_x core_y row_height site_width
-  lassign $point x y
-  set index [expr {int(($y - $core_y) / $row_height)}]
-  set left [expr {$core_x + round(($x - $width / 2 - $core_x) / $site_width) * $site_width}]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9} {
-    set x0 [expr {$left + $step * $site_width}]
-    if {[site_free $index $x0 [expr {$x0 + $width}]]} {
-      return [list $x0 $index]
-    }
-  }
-  return {}
-}
-
-proc open_spot {point} {
-  global blocked core_box units row_spans row_height core_y
-  lassign $point x y
-  if {$x < [$core_box xMin] / double($units) + 1 || $x > [$core_box xMax] / double($units) - 1 ||
-      $y < [$core_box yMin] / double($units) + 1 || $y > [$core_box yMax] / double($units) - 1} {
-    return 0
-  }
-  set index [expr {int(($y - $core_y) / $row_height)}]
-  if {![info exists row_spans($index)]} {
-    return 0
-  }
-  set on_row 0
-  foreach span $row_spans($index) {
-    if {$x > [lindex $span 0] + 1 && $x < [lindex $span 1] - 1} {
-      set on_row 1
-    }
-  }
-  if {!$on_row} {
-    return 0
-  }
-  foreach box $blocked {
-    lassign $box left bottom right top
-    if {$x > $left - 1 && $x < $right + 1 && $y > $bottom - 1 && $y < $top + 1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc crowd {point} {
-  global squares
-  set fullest 0
-  foreach origin [window_origins $point] {
-    if {[info exists squares($origin)] && $squares($origin) > $fullest} {
-      set fullest $squares($origin)
-    }
-  }
-  return $fullest
+  return $best
 }
 
 proc add_pads {pin count {optional 0}} {
-  global block units clock_pad_buffer pad_count clock_pad_offset_um clock_pad_reach_um pad_target pads_over row_spans core_y row_height
+  global block units clock_pad_buffer pad_count clock_pad_reach_um pads_over slot_free site_dbu
   set net [get_nets -of_objects $pin]
   set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]]
   set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [spot $driver] x0 y0
   lassign [spot $load] x1 y1
   set width [expr {[[[ord::get_db] findMaster $clock_pad_buffer] getWidth] / double($units)}]
-  set step [expr {$clock_pad_offset_um / 2.0}]
-  set wide [expr {int($clock_pad_reach_um)}]
   for {set k 1} {$k <= $count} {incr k} {
-    # Spots on the line or up to the offset aside, then, where the line is full, up to
-    # twice the offset around its midpoint, emptiest square first.
-    set shares [expr {$count > 1 ? [list [expr {double($k) / ($count + 1)}]] : {0.5 0.35 0.65 0.2 0.8}}]
-    set spots {}
-    foreach share $shares {
-      foreach dx [list 0 -$step $step -$clock_pad_offset_um $clock_pad_offset_um] {
-        foreach dy [list 0 -$step $step -$clock_pad_offset_um $clock_pad_offset_um] {
-          lappend spots [list [expr {$x0 + $share * ($x1 - $x0) + $dx}] [expr {$y0 + $share * ($y1 - $y0) + $dy}]] \
-            [expr {abs($dx) + abs($dy)}]
-        }
-      }
-    }
-    for {set dx -$wide} {$dx <= $wide} {incr dx} {
-      for {set dy -$wide} {$dy <= $wide} {incr dy} {
-        lappend spots [list [expr {($x0 + $x1) / 2.0 + $dx}] [expr {($y0 + $y1) / 2.0 + $dy}]] \
-          [expr {$wide + abs($dx) + abs($dy)}]
-      }
-    }
-    set scored {}
-    foreach {point away} $spots {
-      if {[open_spot $point]} {
-        lappend scored [list [crowd $point] $away $point]
-      }
-    }
-    # A legal site can stand in the next 1 um bin, so its own centre is counted.
-    set site {}
-    set fullest {}
-    foreach candidate [lsort -index 0 -integer [lsort -index 1 -real $scored]] {
-      if {$fullest ne {} && [lindex $candidate 0] > $fullest} {
-        break
-      }
-      set found [legal_site [lindex $candidate 2] $width]
-      if {$found eq {}} {
-        continue
-      }
-      lassign $found left index
-      set here [crowd [list [expr {$left + $width / 2.0}] [expr {$core_y + ($index + 0.5) * $row_height}]]]
-      if {$fullest eq {} || $here < $fullest} {
-        set site $found
-        set fullest $here
-        set chosen $candidate
-      }
-      if {$here <= [lindex $candidate 0]} {
+    set share [expr {double($k) / ($count + 1)}]
+    set point [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+    # A pad far from its line adds wire delay, and the balance then ran away, so a pad
+    # looks further than the reach only where every slot within it is taken.
+    set found {}
+    foreach reach [list $clock_pad_reach_um [expr {2 * $clock_pad_reach_um}] [expr {4 * $clock_pad_reach_um}]] {
+      set found [free_slot $point $reach]
+      if {$found ne {}} {
         break
       }
     }
-    if {$site ne {}} {
-      set candidate $chosen
+    if {$found eq {}} {
+      error "cts_top: no free clock slot for a pad of [get_full_name $pin]"
     }
-    if {$site ne {} && $fullest >= $pad_target} {
+    lassign $found over away column row
+    if {$over} {
       if {$optional} {
         return [expr {$k - 1}]
       }
       incr pads_over
-      puts "cts_top: [format {pad for %s at (%.1f, %.1f) um in a square of %d} [get_full_name $pin] {*}[lindex $candidate 2] $fullest]"
+      puts "cts_top: [format {pad for %s in slot %d,%d over the target} [get_full_name $pin] $column $row]"
     }
-    set best [expr {$site ne {} ? [lindex $candidate 2] : [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]}]
+    lassign $slot_free($column,$row) x y bottom orient
+    unset slot_free($column,$row)
+    set left [expr {round(($x - $width / 2.0) * $units / $site_dbu) * $site_dbu}]
     set name clock_pad$pad_count
     incr pad_count
-    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [list $pin] -location $best -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [list $pin] -location [list $x $y] -buffer_name $name -net_name $name
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
-    if {$site ne {}} {
-      lassign $site left index
-      foreach span $row_spans($index) {
-        if {[lindex $span 0] <= $left + 1e-6 && $left + $width <= [lindex $span 1] + 1e-6} {
-          $inst setOrient [lindex $span 2]
-        }
-      }
-      $inst setLocation [expr {round($left * $units)}] [expr {round(($core_y + $index * $row_height) * $units)}]
-      $inst setPlacementStatus FIRM
-      lappend ::occupied($index) [list $left [expr {$left + $width}]]
-    }
-    set best [spot $inst]
-    count_spot $best
-    set x [expr {round([lindex $best 0] * $units)}]
-    set y [expr {round([lindex $best 1] * $units)}]
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus FIRM
+    occupy $column $row
+    lassign [spot $inst] x y
+    set x [expr {round($x * $units)}]
+    set y [expr {round($y * $units)}]
     foreach group [$block getGroups] {
       if {[$group getRegion] eq "NULL"} {
         continue
@@ -493,7 +386,13 @@ proc balance {root {target -inf}} {
 set core_mean [balance clk_core_root]
 balance clk_cfg_root $core_mean
 balance tck_root
-puts "cts_top: $pad_count pad buffers, $pads_over of them in a square at the target of $pad_target"
+set fullest 0
+foreach {origin value} [array get block_count] {
+  set fullest [expr {max($fullest, $value)}]
+}
+puts "cts_top: $pad_count pad buffers, $pads_over of them over the target of $clock_slot_target, fullest block of slots $fullest"
+
+puts "cts_top: [array size slot_free] clock slots left to the placer"
 
 # Port budgets count from the tree's mean arrival once it exists, so the SDC is read again.
 detailed_placement

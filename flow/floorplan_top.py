@@ -203,5 +203,69 @@ halo = session.setting("macro_halo_um")
 session.tcl(f"tapcell -distance {session.setting('tap_distance_um')} -tapcell_master TAPCELL_ASAP7_75t_R "
             f"-endcap_master TAPCELL_ASAP7_75t_R -halo_width_x {halo} -halo_width_y {halo}")
 
+# CLOCK SLOTS
+# The density rule allows any 10 um square twice the level's mean of clock buffers and
+# inverters, and the band holds nearly all of them. After placement the band had no free
+# site on a regular grid, so the grid is kept free from here on by placeholder cells,
+# which the clock tree stages replace or remove. A slot is left out where a tap cell, a
+# macro's keep-out, a row end or a region boundary is in the way.
+slot_cell = session.db.findMaster(session.setting("clock_slot_cell"))
+slot_sites = int(session.number("clock_slot_sites"))
+slot_rows = int(session.number("clock_slot_rows"))
+slot_width = round(slot_cell.getWidth() / 1000 / SITE_WIDTH)
+keep_out = float(halo)
+core_box = block.getCoreArea()
+region_boxes = [[v / 1000 for v in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+                for region in block.getRegions() for box in region.getBoundaries()]
+keep_outs = [[v / 1000 for v in (inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax())]
+             for inst in block.getInsts() if inst.getMaster().isBlock()]
+taken = {}
+for inst in block.getInsts():
+    if inst.isPlaced() and not inst.getMaster().isBlock():
+        box = inst.getBBox()
+        taken.setdefault(box.yMin(), []).append((box.xMin() / 1000, box.xMax() / 1000))
+
+
+def slot_clear(left, bottom, spans):
+    right = left + slot_width * SITE_WIDTH
+    top = bottom + ROW_HEIGHT
+    if any(low < right - 1e-6 and high > left + 1e-6 for low, high in spans):
+        return False
+    if any(b[0] - keep_out < right and left < b[2] + keep_out and b[1] - keep_out < top and bottom < b[3] + keep_out
+           for b in keep_outs):
+        return False
+    for b in region_boxes:
+        inside = b[0] <= left + 1e-6 and right <= b[2] + 1e-6 and b[1] <= bottom + 1e-6 and top <= b[3] + 1e-6
+        apart = right <= b[0] + 1e-6 or left >= b[2] - 1e-6 or top <= b[1] + 1e-6 or bottom >= b[3] - 1e-6
+        if not (inside or apart):
+            return False
+    return True
+
+
+# The lowest slot row is the first full row above the partitions' keep-outs, so that the
+# band gets as many slot rows as it can hold.
+core_x = core_box.xMin() / 1000
+slot_phase = math.ceil((band_south + keep_out - core_box.yMin() / 1000) / ROW_HEIGHT - 1e-6) % slot_rows
+slot_count = 0
+for row in block.getRows():
+    box = row.getBBox()
+    index = round((box.yMin() - core_box.yMin()) / 1000 / ROW_HEIGHT)
+    if index % slot_rows != slot_phase:
+        continue
+    bottom = box.yMin() / 1000
+    first = math.ceil((box.xMin() / 1000 - core_x) / SITE_WIDTH / slot_sites)
+    for column in range(first, int((box.xMax() / 1000 - core_x) / SITE_WIDTH / slot_sites) + 1):
+        left = core_x + (column * slot_sites + (slot_sites - slot_width) // 2) * SITE_WIDTH
+        if left < box.xMin() / 1000 - 1e-6 or left + slot_width * SITE_WIDTH > box.xMax() / 1000 + 1e-6:
+            continue
+        if not slot_clear(left, bottom, taken.get(box.yMin(), [])):
+            continue
+        slot = odb.dbInst_create(block, slot_cell, f"clock_slot_{column}_{(index - slot_phase) // slot_rows}")
+        slot.setOrient(row.getOrient())
+        slot.setLocation(um(left), box.yMin())
+        slot.setPlacementStatus("FIRM")
+        slot_count += 1
+print(f"floorplan: {slot_count} clock slots")
+
 # POWER GRID
 session.finish("pdn_top.tcl", {})

@@ -171,8 +171,8 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.hash
 
 # CLOCK SQUARES
 # In the partition the clock cells of a 10 um square over the density target move to free
-# sites nearby (flow/clock_squares.py). The top's band is too dense for such moves (record
-# top_cts, section Squares at any position), so its tree goes on as built.
+# sites nearby (flow/clock_squares.py). The top's clock cells stand on the clock slots of
+# its floorplan, which hold any 10 um square to eight, so its tree goes on as built.
 $(CARRIER)/4_4_squares.hash: $(CARRIER)/4_cts.odb flow-force
 	@$(STAMP) $@ $< $(FLOW)/clock_squares.py $(FLOW)/clock_cells.py
 

@@ -78,6 +78,18 @@ set swap_setup_margin_ps 3
 set swap_hold_margin_ps 2
 
 # CLOCK TREE
+# Clock buffers and inverters stand only on slots that the floorplan keeps free: 49 sites
+# (2.646 um) apart on every 19th row (5.13 um). A 10 um square at any position then meets
+# at most four slot columns and two slot rows, eight slots in all. The density limit is
+# about 8.2 on the top's 800 clock cells but below 8 on the tree alone before its pads,
+# so a slot whose block of 4 x 2 slots would hold more than 7 counts 5 um further away. A
+# placeholder as wide as the widest clock cell (BUFx16f) holds each slot until a clock
+# cell takes it.
+set clock_slot_sites 49
+set clock_slot_rows 19
+set clock_slot_cell DECAPx10_ASAP7_75t_R
+set clock_slot_target 7
+set clock_slot_penalty_um 5
 # Leaves stand on a 5 um lattice, where a 10 um square holds at most four of them.
 set clock_leaf_pitch_um {clk_core 5.0 clk_cfg 10.0 tck 10.0}
 # A clk_cfg leaf over the AXI slave's job table drove 60 registers on a BUFx16f at 60.5 ps
@@ -93,17 +105,16 @@ set clock_branch_fanout 2
 set clock_group_span_um 40
 set clock_segment_um 100
 # The band holds 95% of the clock buffers on 68% of the placeable area, so a square there
-# may hold only about 1.4 times the band's own mean. A driver may therefore stand up to
-# 20 um from its children's centre, which adds a few ps of wire.
+# may hold only about 1.4 times the band's own mean. A clock cell may therefore take a
+# slot up to 20 um from its point, which adds a few ps of wire.
 set clock_spread_um 20
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_gate_sinks 12
 set clock_gate_span_um 20
 # A pad is one BUFx4 of about 30 ps at SS. A lag over 15 ps gets a pad, except that a lag
-# under 22 ps is left where no site below the density target is in reach.
+# under 22 ps is left where no slot at the target is in reach.
 set clock_pad_buffer BUFx4_ASAP7_75t_L
-set clock_pad_offset_um 5
 set clock_pad_reach_um 20
 set clock_pad_ps 30
 set clock_balance_ps 15
