@@ -776,20 +776,27 @@ the balance alone holds the port registers within the 50 ps of port skew.
 
 The density rule is tightest in the top's band, which holds about 94% of the top's clock
 buffers on 68% of its placeable area. Twice the level's mean therefore allows a square
-in the band only about 1.4 times the band's own mean, and leaves on a 5 um lattice
-already fill four places in every square stepped by 1 um over dense logic. The tree
-builder keeps the count of every such square, but a square at any other position can
-hold more, and the top misses the rule there (12 clock cells against 8.20, listed in the
-sign-off pending list). Leaves stand on the lattice (10 um for clk_cfg and
-tck), one for each tile's registers, port registers included, with at most 40 registers
-to a leaf. Every buffer above the leaves takes the free legal site within 20 um of its
-children's centre whose fullest square holds the fewest, and every clock buffer is FIRM,
-so the legalizer keeps it in the square where it was counted. Drivers are sized for
-about 28 ps at SS whatever their load, so the balance needs few pads, and the pads also
-take the emptiest legal sites in reach. The tree is balanced on placement estimates, so
-the ECO may move a register whose setup it cannot mend in the logic to another lattice
-leaf within 10 um. Every leaf of a clock carries the same ungated clock, so the move
-changes no function, and the clock-buffer count stays as it was.
+in the band only about 1.4 times the band's own mean, and no placement of the cells
+after the logic is placed found room for that (three attempts, in the run record of the
+top's trees). The floorplan therefore keeps clock slots free: a placeholder as wide as
+the widest clock cell, 49 sites (2.646 um) apart on every 19th row (5.13 um), from the
+first full row above the partitions' keep-outs. A 10 um square at any position meets at
+most four slot columns and two slot rows, so with one clock cell to a slot it holds at
+most eight. Over the top's 19,613 um2 of placeable area, eight pass while the top has at
+least 785 clock buffers and inverters.
+
+Leaves are aimed at the lattice (5 um for clk_core, 10 um for clk_cfg and tck), one for
+each tile's registers, port registers included, with at most 40 registers to a leaf.
+Every clock cell, the pads and the TAP's tck inverter included, takes the nearest free
+slot within 20 um in its own region (band, west margin, vertical or horizontal channel),
+where a slot whose block of 4 x 2 slots would then hold more than seven counts 5 um
+further away. Every clock cell is FIRM, so the legalizer and the repairs keep it on its
+slot, and the slots left after the balance go back to the placer. Drivers are sized for
+about 28 ps at SS whatever their load, so the balance needs few pads. The tree is
+balanced on placement estimates, so the ECO may move a register whose setup it cannot
+mend in the logic to another lattice leaf within 10 um. Every leaf of a clock carries the
+same ungated clock, so the move changes no function, and the clock-buffer count stays as
+it was.
 
 Inside the partition, every clock gate drives its registers directly. A gate with more
 than 12 registers is cloned (ICGx8DC copies), and each copy stands at the centre of its

@@ -93,12 +93,20 @@ carrier 16, any-position   final (flow)     +25.2     0.00        +11.7      n/a
 top 47a, square repair     tree (stopped)   -3.5      -0.01       +9.5       n/a       n/a    n/a
 top 47b, clock columns     tree (stopped)   -3.5      -0.01       +9.5       n/a       n/a    n/a
 top 47c, 5.6 um, 11 bins   clock tree       -23.0     -0.03       +9.7       n/a       n/a    n/a
+top 48a, slots, mid rows   cts (stopped)    n/a       n/a         n/a        n/a       n/a    n/a
+top 48b, slots 80 um away  clock tree       n/a       n/a         n/a        n/a       n/a    n/a
+top 48c, penalty 5 um      clock tree       -20.7     -0.04       +1.7       n/a       n/a    n/a
+top 48d, own regions       clock tree       -15.8     -0.03       +9.6       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 Carrier run 16 and top runs 47a to 47c are the trials of squares at any position
 (``carrier_cts`` and ``top_cts``, sections of that name). Carrier run 16 gives the flow's
 own final timing, and top runs 47a and 47b the figures of the CTS database that their
-stage read, since both stopped there.
+stage read, since both stopped there. Top runs 48a to 48d put the top's clock cells on
+slots that the floorplan keeps free (``top_cts``, section Clock slots), from the
+floorplan on release run 9's partition views. Run 48a stopped in the cts stage with no
+free slot for a pad, and the repair figures of run 48b were overwritten before they were
+read. Run 48d is the flow's tree from commit 39978a1 on.
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
 (extracted parasitics, cell area without fill); carrier runs 8 and 9 are the flow's own
