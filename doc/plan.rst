@@ -774,7 +774,7 @@ the top's registers and the partitions' port registers share one arrival. clk_cf
 balanced to the same arrival. Each region of the top has its own feed from the root, and
 the balance alone holds the port registers within the 50 ps of port skew.
 
-The density rule is tightest in the top's band, which holds about 94% of the top's clock
+The density rule is tightest in the top's band, which holds about 95% of the top's clock
 buffers on 68% of its placeable area. Twice the level's mean therefore allows a square
 in the band only about 1.4 times the band's own mean, and no placement of the cells
 after the logic is placed found room for that (three attempts, in the run record of the
@@ -783,14 +783,18 @@ the widest clock cell, 49 sites (2.646 um) apart on every 19th row (5.13 um), fr
 first full row above the partitions' keep-outs. A 10 um square at any position meets at
 most four slot columns and two slot rows, so with one clock cell to a slot it holds at
 most eight. Over the top's 19,613 um2 of placeable area, eight pass while the top has at
-least 785 clock buffers and inverters.
+least 785 clock buffers and inverters. The tree alone has about 775, and the balance's
+pads bring the count to about 800, so the pass rests on at least 11 pads. The cts stage
+stops where its fullest block of slots exceeds the limit.
 
 Leaves are aimed at the lattice (5 um for clk_core, 10 um for clk_cfg and tck), one for
 each tile's registers, port registers included, with at most 40 registers to a leaf.
 Every clock cell, the pads and the TAP's tck inverter included, takes the nearest free
 slot within 20 um in its own region (band, west margin, vertical or horizontal channel),
 where a slot whose block of 4 x 2 slots would then hold more than seven counts 5 um
-further away. Every clock cell is FIRM, so the legalizer and the repairs keep it on its
+further away. Only where every slot in reach is taken does a cell look further, and then
+in other regions. Near the clock roots the slots are used up, so a few upper-level
+drivers and pads stand 20 to 35 um from their points. Every clock cell is FIRM, so the legalizer and the repairs keep it on its
 slot, and the slots left after the balance go back to the placer. Drivers are sized for
 about 28 ps at SS whatever their load, so the balance needs few pads. The tree is
 balanced on placement estimates, so the ECO may move a register whose setup it cannot

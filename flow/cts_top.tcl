@@ -229,7 +229,36 @@ foreach inst [$block getInsts] {
 }
 puts "cts_top: $clock_cells clock buffers before the balance, [array size slot_free] slots free, pads kept to $clock_slot_target a block"
 
-proc free_slot {point reach} {
+# Regions as the tree builder takes them: the band above the partitions, the west
+# margin, the vertical channel beside them and the horizontal channel between the rows.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
+  }
+}
+set band_south [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]]
+set margin_east [tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 0}]]
+
+proc region {point} {
+  global partition_boxes band_south margin_east
+  lassign $point x y
+  if {$y >= $band_south} {
+    return band
+  }
+  if {$x <= $margin_east} {
+    return margin
+  }
+  foreach box $partition_boxes {
+    if {[lindex $box 1] <= $y && $y <= [lindex $box 3]} {
+      return column
+    }
+  }
+  return row
+}
+
+proc free_slot {point reach {home {}}} {
   global slot_free slot_x0 slot_y0 slot_pitch_x slot_pitch_y clock_slot_target clock_slot_penalty_um
   lassign $point x y
   set best {}
@@ -241,7 +270,8 @@ proc free_slot {point reach} {
         continue
       }
       set away [expr {abs($slot_x0 + $column * $slot_pitch_x - $x) + abs($slot_y0 + $row * $slot_pitch_y - $y)}]
-      if {$away > $reach} {
+      if {$away > $reach || $home ne {} && [region [list [expr {$slot_x0 + $column * $slot_pitch_x}] \
+                                                          [expr {$slot_y0 + $row * $slot_pitch_y}]]] ne $home} {
         continue
       }
       set over [expr {max(0, [crowd $column $row] + 1 - $clock_slot_target)}]
@@ -266,10 +296,16 @@ proc add_pads {pin count {optional 0}} {
     set share [expr {double($k) / ($count + 1)}]
     set point [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
     # A pad far from its line adds wire delay, and the balance then ran away, so a pad
-    # looks further than the reach only where every slot within it is taken.
+    # looks further than the reach, and then in other regions, only where every slot in
+    # its own region within the reach is taken.
     set found {}
-    foreach reach [list $clock_pad_reach_um [expr {2 * $clock_pad_reach_um}] [expr {4 * $clock_pad_reach_um}]] {
-      set found [free_slot $point $reach]
+    foreach home [list [region $point] {}] {
+      foreach reach [list $clock_pad_reach_um [expr {2 * $clock_pad_reach_um}] [expr {4 * $clock_pad_reach_um}]] {
+        set found [free_slot $point $reach $home]
+        if {$found ne {}} {
+          break
+        }
+      }
       if {$found ne {}} {
         break
       }
@@ -391,6 +427,22 @@ foreach {origin value} [array get block_count] {
   set fullest [expr {max($fullest, $value)}]
 }
 puts "cts_top: $pad_count pad buffers, $pads_over of them over the target of $clock_slot_target, fullest block of slots $fullest"
+
+# A block of eight passes the density rule only while the top has enough clock cells,
+# and the tree alone has fewer, so the pads decide. The stage stops where the rule fails.
+set placeable [expr {[[$block getCoreArea] dx] * [[$block getCoreArea] dy] / double($units) / $units}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set placeable [expr {$placeable - ([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / double($units) / $units}]
+  }
+}
+set clock_cells [expr {$clock_cells + $pad_count}]
+set density_limit [expr {2.0 * $clock_cells * 100 / $placeable}]
+puts "cts_top: [format {%d clock cells over %.0f um2, density limit %.2f a square} $clock_cells $placeable $density_limit]"
+if {$fullest > $density_limit} {
+  error "cts_top: a block of slots holds $fullest clock cells against the density limit of [format %.2f $density_limit]"
+}
 
 puts "cts_top: [array size slot_free] clock slots left to the placer"
 

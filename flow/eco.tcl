@@ -288,7 +288,9 @@ puts "eco: [llength $added] cells added, $resized_cells resized"
 # new global route; an incremental global route on the routed database stopped on false
 # congestion, and the router could not repair the old wires around new guides.
 # Clock nets that the repair left alone keep their wires and guides, so that the clock
-# arrivals that the repair worked on stay as they were.
+# arrivals that the repair worked on stay as they were. Only nets typed CLOCK are kept,
+# and at the top the original clock-gate outputs and the TAP's inverted tck are typed
+# SIGNAL, so those nets are routed again.
 if {[llength $added] + $resized_cells + [llength $skew_nets] > 0} {
   set touched {}
   foreach name $skew_nets {

@@ -105,8 +105,8 @@ set clock_branch_fanout 2
 set clock_group_span_um 40
 set clock_segment_um 100
 # The band holds 95% of the clock buffers on 68% of the placeable area, so a square there
-# may hold only about 1.4 times the band's own mean. A clock cell may therefore take a
-# slot up to 20 um from its point, which adds a few ps of wire.
+# may hold only about 1.4 times the band's own mean. A clock cell therefore takes a slot
+# up to 20 um from its point, and further only where every slot in reach is taken.
 set clock_spread_um 20
 set clock_trunk_buffer BUFx12_ASAP7_75t_L
 set clock_gate_cell ICGx5_ASAP7_75t_L
