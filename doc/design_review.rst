@@ -524,3 +524,64 @@ stage at SS; no tree cell resized or moved between the tree and cts stages; and 
 run 4's count of clock cells kept from the tree to the final database. Routed
 parasitics, port skew at TT, the shift and bist modes and the later stages on a FIRM
 tree were not reviewed.
+
+Review of the top's clock slots
+-------------------------------
+
+The top's tree was changed again so that no 10 um square at any position holds more
+clock cells than the rule allows: the floorplan keeps a lattice of clock slots free, and
+every clock buffer and inverter stands on one (the plan's Clock section and the run
+record of the top's trees, section Clock slots). The changed plan and stage scripts were
+reviewed by a reviewer who had no part in the change, from the requirements, the plan
+and the databases of top run 48d up to global routing, read with OpenDB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Eight cells in a block of 4 x 2 slots pass only while the top has at least 785
+       clock cells (twice the mean over 19,613 um2). The tree alone has 774, and 234 of
+       its blocks hold eight, so the check fails on ``4_1_tree.odb`` (8 against 7.89)
+       and passes on ``4_cts.odb`` only because the balance added 26 pads. With 10 pads
+       or fewer the top fails, and no stage compared its fullest block with the limit.
+     - high
+     - The cts stage computes the limit on its final count and stops where a block
+       exceeds it. The plan states that the pass rests on at least 11 pads. A tree that
+       holds every block to seven whatever the pads was not built: with every cell held
+       to seven, run 48b took clk_core to 744 ps.
+     - Top run 48e with the balance step at 1000 ps (no pads): the stage stops with
+       ``a block of slots holds 8 clock cells against the density limit of 7.89``
+   * - S2
+     - The plan put every cell within 20 um in its own region, but the tree looks up to
+       320 um and then in any region where its reach is full, and pads had no region
+       test. ``clock_pad06917`` stood in the vertical channel at (124.12, 173.47) um
+       with its driver and load in the band, and four pads stood 20.7 to 31.0 um from
+       their points.
+     - low
+     - Pads look in their own region first, as the tree's cells do, and the plan and
+       settings say that a cell looks further only where every slot in reach is taken.
+     - Top run 48e: 21 pads against 26, clk_core registers at 395.2 ps against 426.9
+   * - S3
+     - The ECO keeps the wires of nets typed CLOCK only. The 24 original clock-gate
+       output nets and the TAP's inverted tck (``_08318_``) are typed SIGNAL, so the ECO
+       routes them again, although its comment said the clock arrivals stay as the
+       repair saw them. The density count is not affected.
+     - low
+     - The ECO's comment says so. The nets were not retyped, since the ECO's routing
+       has been run only with them rerouted.
+     - Not covered by a run
+
+The reviewer found these sound: every clock cell of top run 48d stands within 0.027 um
+of its slot, five slot columns span at least 10.530 um and three slot rows 10.26 um, so no
+closed 10 um square meets more than 4 x 2 slots; breaking that would take an in-place
+upsize of 21 sites (BUFx4 to BUFx24), which no stage makes; all 800 cells stand on
+distinct legal sites, FIRM, and unchanged from the cts stage to global routing; no
+placeholder is left after the cts stage; and fence membership is consistent. The later
+stages were judged from their scripts only, and the timing cost of S2 and S3 was not
+measured by the reviewer.

@@ -97,6 +97,7 @@ top 48a, slots, mid rows   cts (stopped)    n/a       n/a         n/a        n/a
 top 48b, slots 80 um away  clock tree       n/a       n/a         n/a        n/a       n/a    n/a
 top 48c, penalty 5 um      clock tree       -20.7     -0.04       +1.7       n/a       n/a    n/a
 top 48d, own regions       clock tree       -15.8     -0.03       +9.6       n/a       n/a    n/a
+top 48e, pad regions       clock tree       -15.8     -0.03       +9.6       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 Carrier run 16 and top runs 47a to 47c are the trials of squares at any position
@@ -106,7 +107,7 @@ stage read, since both stopped there. Top runs 48a to 48d put the top's clock ce
 slots that the floorplan keeps free (``top_cts``, section Clock slots), from the
 floorplan on release run 9's partition views. Run 48a stopped in the cts stage with no
 free slot for a pad, and the repair figures of run 48b were overwritten before they were
-read. Run 48d is the flow's tree from commit 39978a1 on.
+read. Run 48e, with pads in their own region, is the flow's tree from commit 47883c6 on.
 
 From carrier run 11 on, timing, DRC and area are sign-off's figures on the final database
 (extracted parasitics, cell area without fill); carrier runs 8 and 9 are the flow's own
