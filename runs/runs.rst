@@ -96,7 +96,7 @@ top 47c, 5.6 um, 11 bins   clock tree       -23.0     -0.03       +9.7       n/a
 top 48a, slots, mid rows   cts (stopped)    n/a       n/a         n/a        n/a       n/a    n/a
 top 48b, slots 80 um away  clock tree       n/a       n/a         n/a        n/a       n/a    n/a
 top 48c, penalty 5 um      clock tree       -20.7     -0.04       +1.7       n/a       n/a    n/a
-top 48d, own regions       clock tree       -15.8     -0.03       +9.6       n/a       n/a    n/a
+top 48d, own regions       final (flow)     +10.4     0.00        +9.1       n/a       0      n/a
 top 48e, pad regions       clock tree       -15.8     -0.03       +9.6       n/a       n/a    n/a
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
