@@ -73,9 +73,10 @@ set eco_skew_reach_um 10
 set eco_delay_loads {{u_rstsync_core.stage1$_DFF_P_/D} 4 {u_rstsync_cfg.stage1$_DFF_P_/D} 4}
 set eco_delay_cell BUFx2_ASAP7_75t_R
 # Threshold swaps after the ECO work on its extraction, which reads as sign-off does, so
-# they keep only a few ps.
+# they keep only a few ps. Release run 10 ended with hold at -3.1 ps, and swaps that
+# stopped at 2 ps left the top at +2.5 ps.
 set swap_setup_margin_ps 3
-set swap_hold_margin_ps 2
+set swap_hold_margin_ps 5
 
 # CLOCK TREE
 # Clock buffers and inverters stand only on slots that the floorplan keeps free: 49 sites

@@ -40,13 +40,18 @@ proc flavour_of {inst_name from} {
 }
 
 # The path's pins run from its endpoint back to the clock source, and the data path ends
-# at the launching register's output.
-proc path_cells {path_end} {
+# at the launching register's output. On a hold path the launching register comes last,
+# since its clock-to-output delay is part of the path, and on a short path it can be the
+# only L cell.
+proc path_cells {path_end {launch 0}} {
   set cells {}
   foreach pin [[$path_end path] pins] {
     set cell [get_cells -of_objects $pin]
     if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]]} {
       if {[get_property $pin direction] eq "output"} {
+        if {$launch} {
+          lappend cells [get_full_name $cell]
+        }
         break
       }
       continue
@@ -99,7 +104,7 @@ foreach {side corner from to margin check_corner check_side floor} \
       break
     }
     dict set tried $endpoint 1
-    foreach name [path_cells $path_end] {
+    foreach name [path_cells $path_end [expr {$side eq "min"}]] {
       set stem [flavour_of $name $from]
       if {$stem eq ""} {
         continue
