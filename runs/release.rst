@@ -633,6 +633,56 @@ own checks                 17 of 18        18 of 18        17 of 18
 Release run 8's figures at any position come from a rebuild at 7df0918, whose final
 databases are those of release run 8.
 
+Release run 10 (commit 47883c6)
+-------------------------------
+
+Release run 10 is the first clean rebuild with the top's clock cells on slots
+(``top_cts``, section Clock slots). It started at 14:39:06 and ended at 16:53:26
+(2 h 14 min), and ``make`` exited 2 on two failed steps, the top's sign-off and flat
+timing, both on one hold path. A first start at commit 39978a1 was stopped in the
+partition's detailed route when the review of the slot tree (review cases S1 to S3)
+changed the pads.
+
+======================================  ==========  =====================================
+Stage                                   Wall time   Note
+======================================  ==========  =====================================
+partition, synthesis to views           49.3 min    byte for byte release run 9's
+top floorplan to placement              6.1 min     1,127 clock slots
+top tree and cts stages                 2.2 min     795 clock cells, 21 pads
+top global route and repair             3.9 min
+top detailed route                      14.1 min
+top ECO (whole reroute)                 16.5 min    117 cells added, 17 resized, 2
+                                                    registers moved to another leaf
+top threshold swaps, finish, views      3.1 min     no swap left on the hold path
+sign-off, ``iqt_carrier``               7.2 min
+sign-off, ``iqt_top``                   20.4 min
+own checks                              11.6 min
+======================================  ==========  =====================================
+
+::
+
+   SIGNOFF PASS iqt_carrier: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL iqt_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+           fail hold/func/FF: -0.003058 ns (at least 0), u_coreif.window[6]$_DFF_P_/QN to part_window[3][6]$_DFF_P_/D; 3 of 16072 endpoints miss, by 0.007017 ns in all
+   CLOCK_DENSITY PASS iqt_top: worst 10 um square at any position (28.81, 194.00)-(38.81, 204.00) um holds 8 clock buffers and inverters, limit 8.11 = 2 x mean 4.05 per square (795 cells, ...)
+   FLAT_TIMING FAIL func/FF, shift/FF, bist/FF: hold slack -3.1 ps
+   16 passed, 2 failed
+
+The partition's databases are byte for byte those of release run 9. At the top the
+density check passes on the final placement for the first time at any position, with
+the figure of the cts stage. The hold miss runs from ``u_coreif.window[6]`` through one
+R inverter to the window registers of ``u_carrier3`` and ``u_carrier2``, clocked 76 ps
+after the launch at FF. The swap stage took only the data path's gates and stopped with
+``vt_swap: no swap left on the path to part_window[3][6]$_DFF_P_/D``. Commit 69b1abd lets
+it take the launching register as well and keep 5 ps of hold. On this run's ECO
+database it then swaps 6 cells L to R and reads hold +5.5 ps and setup +3.4 ps (in a
+scratch folder, not taken further).
+
+Other figures of the top: setup +3.4 ps at SS (``u_project.mac_first`` to
+``acc_low[335]``), port skew 40.2 ps at SS (``in_valid[0]``, 40 ps before the clk_core
+mean of 388.3 ps), clock slew 28.8 ps, data slew 289.8 ps, 39,628 placed cells, IR at 1.2
+times 1.117% on VSS and 1.116% on VDD, 163.1 mW.
+
 Idle cycles in the virus run
 ----------------------------
 
