@@ -271,10 +271,11 @@ revised plan.
      - The band holds most of the top's clock sinks, so dense register groups can put
        leaf buffers over twice the mean.
      - medium
-     - Leaves on a lattice, and every buffer above them on the legal site whose fullest
-       square holds the fewest (the plan's Clock section).
-     - Clock-buffer density script on the top's final placement: 8 against 8.20 in
-       release run 6 (top runs 43a to 43o)
+     - Every clock buffer and inverter on a clock slot that the floorplan keeps free,
+       so a 10 um square at any position meets at most eight (the plan's Clock
+       section).
+     - Clock-buffer density script on the top's final placement: 8 against 8.11 at any
+       position in release run 11 (top runs 48a to 48e)
 
 Review of the closure changes
 -----------------------------
@@ -491,10 +492,10 @@ read with OpenDB and OpenSTA.
        after the tree moves cells out of every square over the target (22 moves of
        at most 4.5 um). At the top three attempts missed (the run record of the top's
        trees, section Squares at any position), because the band holds 94% of the
-       clock cells on 68% of the placeable area. The top's miss stands in the
-       sign-off pending list.
-     - Clock-buffer density script on the final placements of release run 9:
-       partition 5 against 5.20, top 12 against 8.20
+       clock cells on 68% of the placeable area. A fourth keeps clock slots free from
+       the floorplan on (review cases S1 to S3).
+     - Clock-buffer density script on the final placements of release run 11:
+       partition 5 against 5.20, top 8 against 8.11 (12 against 8.20 in release run 9)
    * - K2
      - A band driver set on a spread site below the partitions' top edge is filed under
        another region's feed. ``clk_core_level3_0`` at (3.6, 174.0) um and

@@ -8,15 +8,14 @@ is configured over AXI4-Lite on its north edge and is tested through the TAP and
 scan ports on its south edge. These notes list what the SoC must provide around it and
 what it can rely on. Ports, registers and protocols are in the interface specification.
 
-Figures come from release run 9, a clean rebuild by ``make signoff`` from an empty build
-folder at commit ecf08b2, unless they name release run 6 (commit 2685eb0). Release runs 7
-to 9 built the top's clock tree as release run 6 did. They differ from it in the ECO,
-which moves one register to another leaf of the tree and sizes up the drivers of some
-data nets, and release run 9 also moves 22 of the partition's clock cells by at most
-4.5 um for the density rule. Figures that name release run 1 or 4 were not measured again
-on the newer runs, and those runs did not change the structures they describe (scan
-chains, MBIST). Both levels pass sign-off in release run 9, and the top misses the
-clock-buffer density rule (Open items).
+Figures come from release run 11, a clean rebuild by ``make signoff`` from an empty build
+folder at commit 69b1abd, unless they name another run. Its partition is byte for byte
+that of release run 9, and from release run 10 on the top's clock cells stand on clock
+slots that the floorplan keeps free (the design plan, section Clock). Figures that name
+release run 1, 4 or 6 were not measured again on the newer runs: those of release runs 1
+and 4 describe structures that did not change (scan chains, MBIST, bumps), and those of
+release run 6 describe the top's earlier clock tree. Both levels pass sign-off in release
+run 11, and all of the project's own checks pass.
 
 Supply and bumps
 ----------------
@@ -42,25 +41,25 @@ The bump positions are the ones the top's sign-off run of release run 4 used as 
 points. The SoC's bump map must place a bump of the same net at each of these centres,
 because the grid has no other entry.
 
-The block draws 163.5 mW at FF on the virus workload in the top's sign-off run of release
-run 9, and the IR report of the same run scales this to 195.9 mW at 1.2 times the dynamic
+The block draws 163.1 mW at FF on the virus workload in the top's sign-off run of release
+run 11, and the IR report of the same run scales this to 195.4 mW at 1.2 times the dynamic
 power. Sign-off counts each partition in the top's figure with the 31.18 mW of its own
 sign-off run, and the SRAMs' power rests on their typical views and the 3 mW a macro of the
 sign-off configuration, so the figure is an estimate.
 
-Static drop in release run 9 is given below for each level and rail at FF (0.77 V).
+Static drop in release run 11 is given below for each level and rail at FF (0.77 V).
 Sign-off runs at the virus activity (1.0 x) and the IR report at 1.2 times it, where the 3%
 budget is shared as 2.0% in the top and 1.0% in each partition. Every figure passes.
 
 =======  ====  ======  ==================  =====  =========================================
 Level    Rail  Run     Drop                Limit  Location
 =======  ====  ======  ==================  =====  =========================================
-top      VDD   1.0 x   0.934% (7.19 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
-top      VDD   1.2 x   1.118% (8.61 mV)    2.0%   (156.39, 222.05) um, M4 pins of
+top      VDD   1.0 x   0.932% (7.18 mV)    1.66%  (156.39, 222.05) um, ``u_basis.u_macro``
+top      VDD   1.2 x   1.115% (8.59 mV)    2.0%   (156.39, 222.05) um, M4 pins of
                                                   ``u_basis.u_macro``
-top      VSS   1.0 x   0.889% (6.85 mV)    1.66%  (144.56, 242.46) um, clock buffer
-                                                  ``clk_core_sram484``
-top      VSS   1.2 x   1.066% (8.21 mV)    2.0%   (144.56, 242.46) um on M1, the same buffer
+top      VSS   1.0 x   0.931% (7.17 mV)    1.66%  (145.26, 240.30) um, clock buffer
+                                                  ``clk_core_sram483``
+top      VSS   1.2 x   1.117% (8.60 mV)    2.0%   (145.26, 240.30) um on M1, the same buffer
 carrier  VDD   1.0 x   0.416% (3.20 mV)    0.83%  (27.16, 44.01) um, clk_core tree buffer
                                                   ``clkbuf_2_1_0_clk_core``
 carrier  VDD   1.2 x   0.499% (3.84 mV)    1.0%   (27.16, 44.01) um on M1, the same buffer
@@ -133,48 +132,47 @@ the clocks' own uncertainty (30 ps on clk_core and 60 ps on clk_cfg for setup, 8
 hold). tck crosses to the other clocks only through two-stage synchronizers.
 
 Insertion delay from each clock pin to the block's own registers is given below as the mean
-arrival with its range, in the func mode of the top's sign-off run of release run 9. The
+arrival with its range, in the func mode of the top's sign-off run of release run 11. The
 means are sign-off's clocks figures, and the ranges come from its timing tables, which list
 the clock arrival at every register.
 
 =========  ==========  =========================  =========================  =========================
 Clock      Registers   SS                         TT                         FF
 =========  ==========  =========================  =========================  =========================
-clk_core   7,078       420.7 ps (390.3 to 455.7)  315.6 ps (292.2 to 344.7)  255.7 ps (235.5 to 281.0)
-clk_cfg    425         395.2 ps (388.5 to 402.0)  291.8 ps (285.9 to 297.5)  232.2 ps (226.1 to 238.7)
-tck        87          267.1 ps (260.3 to 273.4)  207.7 ps (201.8 to 210.1)  173.0 ps (167.7 to 175.2)
+clk_core   7,078       388.3 ps (348.1 to 433.4)  288.8 ps (264.1 to 331.8)  232.1 ps (215.2 to 272.9)
+clk_cfg    425         374.3 ps (360.6 to 395.4)  275.6 ps (264.3 to 292.3)  219.0 ps (209.2 to 233.4)
+tck        87          198.1 ps (193.3 to 201.5)  154.2 ps (149.3 to 157.0)  129.1 ps (124.0 to 131.5)
 =========  ==========  =========================  =========================  =========================
 
-clk_cfg's registers are clocked 25.5 ps before clk_core's mean at SS and 23.5 ps before it
+clk_cfg's registers are clocked 14.0 ps before clk_core's mean at SS and 13.1 ps before it
 at FF. Sign-off's clocks check of the same run counts the port registers, from which the
 budgets count, against these means. Their worst distance from the mean in the func mode is:
 
 =========  ==============  ========  ========  ========  ======================================
 Clock      Port registers  SS        TT        FF        Worst register
 =========  ==============  ========  ========  ========  ======================================
-clk_core   236             21.3 ps   17.1 ps   14.8 ps   ``u_engine.u_solver.edge_queue[124]``
-clk_cfg    110             6.7 ps    5.8 ps    6.0 ps    ``u_axi.aw_addr[7]``
-tck        22              6.7 ps    5.8 ps    5.2 ps    ``u_tap.dr[31]``
+clk_core   236             40.2 ps   24.6 ps   17.4 ps   ``in_valid[0]``
+clk_cfg    110             12.0 ps   9.7 ps    8.2 ps    ``u_axi.s_axi_rdata[31]``
+tck        22              4.8 ps    4.9 ps    5.1 ps    ``u_tap.state[11]``
 =========  ==============  ========  ========  ========  ======================================
 
-The worst register is named at SS, and every worst register is clocked early. The worst
-clk_cfg register is ``u_axi.s_axi_rdata[26]`` at TT and ``u_axi.s_axi_rdata[31]`` at FF.
-Sign-off's limit on clk_core is 50 ps in the func and bist modes and 500 ps in the shift
-mode. The worst figure over all modes is 28.6 ps (shift, SS,
-``u_engine.u_solver.token[43]``).
+The worst register is named at SS. The clk_core and tck registers are clocked early and
+the clk_cfg register late. At FF the worst clk_core register is
+``u_engine.u_project.rows[30]``, clocked late. Sign-off's limit on clk_core is 50 ps in
+the func and bist modes and 500 ps in the shift mode. The worst figure over all modes is
+the 40.2 ps of ``in_valid[0]`` at SS, a carrier input register in the west margin.
 
 The partitions hang on the same clk_core tree, each behind a trunk of its own, and
-sign-off does not report their clock pins. Release runs 6 to 9 build the same tree from
-the same placement. The flow's clock-tree stage of release run 6, on estimated
-parasitics, puts the four pins at 263.4 to 275.4 ps at SS and 160.6 to 163.6 ps at FF. The
-flat timing of release run 6, with extracted parasitics, reaches all four partitions. At
-SS it passes the last top buffer ahead of them (``clk_core_trunk_u_carrier0_leaf`` to
-``clk_core_trunk_u_carrier3_leaf``) at 228.9 to 249.7 ps on early clock paths and 259.4
-to 282.6 ps on late ones. These figures of release run 6 were not read again on release
-run 9.
+sign-off does not report their clock pins. The flow's clock-tree stage of release run 11,
+on estimated parasitics, puts the four pins at 216.9 to 243.1 ps at SS and 130.1 to
+147.7 ps at FF, so with the partition's insertion delay from its views they stand 14.0 ps
+before to 12.3 ps after the registers' mean at SS and 4.4 to 22.1 ps after it at FF.
+Flat timing with extracted parasitics reached all four partitions in release run 6, with
+the top's earlier tree. Its clock arrivals at the partitions were not read on release run
+11.
 
-Behind its pin, the partition's sign-off run of release run 9 gives a mean insertion of
-214.6 ps at SS, 156.9 ps at TT and 125.7 ps at FF, and puts the port registers within
+Behind its pin, the partition's sign-off run of release run 11, whose partition is that
+of release run 9, gives a mean insertion of 214.6 ps at SS, 156.9 ps at TT and 125.7 ps at FF, and puts the port registers within
 23.7 ps of the mean at SS. Its timing views, which the top's sign-off reads, put the port
 registers at 130.2 to 198.4 ps at SS, 100.2 to 156.2 ps at TT and 83.3 to 132.9 ps at FF
 on the rising edge. In release run 6 (217.9 ps at SS) the flat timing agreed with the
@@ -186,7 +184,7 @@ Why sign-off's clocks check reads later than the views has not been traced.
 In release run 6 the top's SRAM clock pins appear only in sign-off's hold paths at FF,
 where the basis SRAM's pin sees 291.0 ps, 32.3 ps after clk_core's mean. Those reports
 give no time for the history SRAM's pin after the tree is built, and no SS figure for
-either SRAM pin. Release run 9's reports were not read for these pins.
+either SRAM pin. Release run 11's reports were not read for these pins.
 
 Resets
 ------
@@ -318,20 +316,21 @@ both macros must not be used, since they OR each write into the old word.
 Open items
 ----------
 
-Both levels pass sign-off in release run 9, and flat timing over both netlists passes in
-every mode (setup +12.3 ps, hold +5.4 ps). These items are open:
+Both levels pass sign-off in release run 11, and flat timing over both netlists passes in
+every mode (setup +3.4 ps, hold +5.5 ps). These items are open:
 
-* The clock-buffer density rule is missed at the top. A 10 um square at any position
-  holds 12 clock cells against the limit of 8.20 (the partition holds 5 against 5.20),
-  because the band holds 94% of the top's clock cells on 68% of its placeable area.
-* The top's hold margin is thin, +5.4 ps at FF.
+* The top's margins are thin: setup +3.4 ps, hold +5.5 ps at FF and port skew 40.2 ps
+  against 50 ps at the west inputs.
+* The clock-buffer density rule passes at the top with 8 clock cells in a 10 um square
+  against a limit of 8.11 (the partition 5 against 5.20). Eight pass only while the top
+  has at least 785 clock cells, and it has 795.
 * The partitions' views carry no slew limit on their input pins, so sign-off does not
   judge the top's transitions there. A probe with the flow's OpenSTA and a design-wide
-  limit of 320 ps read 240.3 ps at worst on release run 9 at SS (223.0 ps on release run
-  8, 386.1 ps on release run 7), at ``u_carrier2/scan_in[0]``.
+  limit of 320 ps read 207.0 ps at worst on release run 11 at SS, at
+  ``u_carrier2/scan_in[2]`` (240.3 ps on release run 9).
 * The top's tree is balanced on placement estimates, which read the band's upper-level
   clock wires up to a third short.
-* The top's own logic is 40,774 placed cells (taps, fill and decap aside) against 16,000
+* The top's own logic is 39,628 placed cells (taps, fill and decap aside) against 16,000
   planned (the design plan, section Size).
 * The SRAM views are typical only, so every timing, power and drop figure that rests on
   an SRAM is an estimate.

@@ -6,13 +6,11 @@ four ``iqt_carrier`` partitions and ten SRAMs, built in ASAP7 for 1.0 GHz at SS.
 release is the hand-off folder that ``make handoff`` writes from one commit, with the
 manifest that names every file, its make target, size and sha256, and that commit.
 
-Release run 9, a clean rebuild by ``make signoff`` from a fresh clone at commit ecf08b2,
+Release run 11, a clean rebuild by ``make signoff`` from a fresh clone at commit 69b1abd,
 gives SIGNOFF PASS on the partition and on the top. Flat timing, the IR report, the
-clock-buffer density check in the partition and the scan, MBIST and four-state
-simulations pass on its databases and netlists. The clock-buffer density check fails at
-the top, where a 10 um square at any position holds 12 clock cells against the limit of
-8.20. One of the four exit criteria is therefore missed, and release 1.0 is **not signed
-off**.
+clock-buffer density check at both levels and the scan, MBIST and four-state simulations
+pass on its databases and netlists. The four exit criteria are met, and release 1.0 is
+**signed off**.
 
 Release
 -------
@@ -20,13 +18,13 @@ Release
 =====================  ==============================================================
 Item                   Value
 =====================  ==============================================================
-release run            release run 9, commit ecf08b2, 09:59 to 12:16 (``runs/release.rst``)
+release run            release run 11, commit 69b1abd, 16:26 to 18:32 (``runs/release.rst``)
 RTL                    frozen at d78460a (the design plan, section Levels)
 hand-off               GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per
                        mode (func, shift, bist) and the grid script of each level, with
                        the IR and timing reports; ``make handoff RELEASE=1`` wrote its
-                       40 files from release run 9's build with a clean manifest at
-                       ecf08b2, both sign-off verdicts PASS
+                       40 files from release run 11's build with a clean manifest at
+                       69b1abd, both sign-off verdicts PASS
 =====================  ==============================================================
 
 Exit criteria
@@ -38,15 +36,15 @@ Exit criteria
 ==============================  ====================  ===================  ===========================
 Target                          Bar                   ``iqt_carrier``      ``iqt_top``
 ==============================  ====================  ===================  ===========================
-setup at SS, 1.0 GHz            slack >= 0            +25.2 ps             +12.3 ps
-hold, every mode and corner     slack >= 0            +11.7 ps             +5.4 ps
-clock-pin slew, port skew       60 ps, 50 ps          38.0 ps, 23.7 ps     31.2 ps, 21.3 ps
-data slew, capacitance          Liberty and SDC       pass (313.5 ps)      pass (295.2 ps)
-static drop, virus at 1.0 x     0.83% and 1.66%       pass (0.416%)        pass (0.934%)
+setup at SS, 1.0 GHz            slack >= 0            +25.2 ps             +3.4 ps
+hold, every mode and corner     slack >= 0            +11.7 ps             +5.5 ps
+clock-pin slew, port skew       60 ps, 50 ps          38.0 ps, 23.7 ps     28.8 ps, 40.2 ps
+data slew, capacitance          Liberty and SDC       pass (313.5 ps)      pass (289.8 ps)
+static drop, virus at 1.0 x     0.83% and 1.66%       pass (0.416%)        pass (0.932%)
 routing, DRC and LVS            clean                 pass                 pass
 throughput                      4 samples a cycle     4.000                4.000
 update latency                  at most 1,500 cycles  788                  788
-flat timing, both netlists      slack >= 0            with the top         setup +12.3 ps, hold +5.4 ps
+flat timing, both netlists      slack >= 0            with the top         setup +3.4 ps, hold +5.5 ps
 verdict                         SIGNOFF PASS          PASS                 PASS
 ==============================  ====================  ===================  ===========================
 
@@ -61,11 +59,11 @@ Level    Rail  Share  Drop      Location
 =======  ====  =====  ========  =========================================================
 carrier  VDD   1.0%   0.499%    (27.16, 44.01) um on M1, ``clkbuf_2_1_0_clk_core``
 carrier  VSS   1.0%   0.421%    (91.26, 30.24) um on M1, ``place1839``
-top      VDD   2.0%   1.118%    (156.39, 222.05) um, M4 pins of ``u_basis.u_macro``
-top      VSS   2.0%   1.066%    (144.56, 242.46) um on M1, ``clk_core_sram484``
+top      VDD   2.0%   1.115%    (156.39, 222.05) um, M4 pins of ``u_basis.u_macro``
+top      VSS   2.0%   1.117%    (145.26, 240.30) um on M1, ``clk_core_sram483``
 =======  ====  =====  ========  =========================================================
 
-The sums over both levels are 1.62% on VDD and 1.49% on VSS against 3% (release run 9). The grid scripts
+The sums over both levels are 1.61% on VDD and 1.54% on VSS against 3% (release run 11). The grid scripts
 are ``flow/pdn_carrier.tcl`` and ``flow/pdn_top.tcl``, and the maps and the breakdown by
 layer are in the IR record (release run 2, whose grid is the same). The SRAM power and
 views are estimates. The virus run keeps the solver and the projection busy: between its
@@ -80,19 +78,20 @@ busy), and the IR report prints both figures.
 Level    Worst 10 um square at any position      Limit       Result
 =======  ======================================  ==========  ======
 carrier  5 at (16.58, 66.28) um                  5.20        PASS
-top      12 at (118.58, 208.57) um               8.20        FAIL
+top      8 at (28.81, 194.00) um                 8.11        PASS
 =======  ======================================  ==========  ======
 
 The check counts squares at any position and prints the worst square stepped by 1 um
-from the core's corner beside it (5 in the partition and 8 at the top). The top's tree
-is as in release run 8; three attempts to meet the rule there missed (the run record of
-the top's trees, section Squares at any position).
+from the core's corner beside it (5 in the partition and 8 at the top). The top's clock
+cells stand on slots that the floorplan keeps free, so no 10 um square can hold more than
+eight (the design plan, section Clock). Eight pass while the top has at least 785 clock
+cells, and it has 795 (the run record of the top's trees, section Clock slots).
 
 4. Scan shift and MBIST on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==================  ============================================  ======
-Simulation          Release run 9                                 Result
+Simulation          Release run 11                                Result
 ==================  ============================================  ======
 scan, carrier       4 chains of 849, 849, 849 and 846             PASS
 scan, top           5 chains of 5,166, 5,166, 5,166, 5,152, 425   PASS
@@ -104,19 +103,18 @@ MBIST, top          all ten macros from four starts, 124,319      PASS
 What is signed off
 ------------------
 
-Both levels give SIGNOFF PASS in release run 9, flat timing across both levels passes in
-every mode at SS and FF (setup +12.3 ps, hold +5.4 ps), and 17 of the 18 own checks pass.
-The shift-mode port skew at the top is 28.6 ps against its limit of 500 ps. The release
-as a whole is not signed off, because the top misses the clock-buffer density rule.
+Both levels give SIGNOFF PASS in release run 11, flat timing across both levels passes in
+every mode at SS and FF (setup +3.4 ps, hold +5.5 ps), and all 18 own checks pass. The
+shift-mode port skew at the top is 40.2 ps against its limit of 500 ps.
 
 What is open
 ------------
 
-* the clock-buffer density at the top: 12 clock cells in a 10 um square at any position
-  against 8.20, in the sign-off pending list;
-* the top's own logic at 40,774 placed cells against the 16,000 first planned (the design
+* the top's own logic at 39,628 placed cells against the 16,000 first planned (the design
   plan, section Size), which stands in the sign-off pending list;
 * SRAM views that are typical only, so every SRAM-based figure is an estimate;
-* a thin hold margin at the top, +5.4 ps at FF;
-* the partitions' input pins, whose slew sign-off does not judge (240.3 ps at worst on
-  release run 9 by a probe with the flow's OpenSTA at SS, not by an own check).
+* thin margins at the top: setup +3.4 ps, hold +5.5 ps, port skew 40.2 ps against 50 ps;
+* the density pass at the top rests on the balance's pads, since the tree alone has 774
+  clock cells and eight in a square pass only from 785;
+* the partitions' input pins, whose slew sign-off does not judge (207.0 ps at worst on
+  release run 11 by a probe with the flow's OpenSTA at SS, not by an own check).

@@ -98,6 +98,9 @@ top 48b, slots 80 um away  clock tree       n/a       n/a         n/a        n/a
 top 48c, penalty 5 um      clock tree       -20.7     -0.04       +1.7       n/a       n/a    n/a
 top 48d, own regions       final (flow)     +10.4     0.00        +9.1       n/a       0      n/a
 top 48e, pad regions       clock tree       -15.8     -0.03       +9.6       n/a       n/a    n/a
+release 9, top             sign-off         +12.3     0.00        +5.4       0         0      6,198
+release 10, top            sign-off         +3.4      0.00        -3.1       0         0      6,111
+release 11, top            sign-off         +3.4      0.00        +5.5       0         0      6,111
 =========================  ===============  ========  ==========  =========  ========  =====  ==========
 
 Carrier run 16 and top runs 47a to 47c are the trials of squares at any position

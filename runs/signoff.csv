@@ -19,16 +19,16 @@ iqt_top,bench_projection_idle_cycles,0
 iqt_top,bench_samples_per_cycle,4
 iqt_top,bench_solver_idle_cycles,0
 iqt_top,bench_update_latency_cycles,788
-iqt_top,cell_area_um2,6198.18
+iqt_top,cell_area_um2,6111.37
 iqt_top,core_area_um2,57500.6
 iqt_top,die_area_um2,58541.3
 iqt_top,excepted_endpoints,250
 iqt_top,exceptions,13
-iqt_top,hold_slack_ns,0.005366
+iqt_top,hold_slack_ns,0.005529
 iqt_top,max_delays_ns,13
 iqt_top,period_ns,1
-iqt_top,power_mw,163.456
-iqt_top,setup_slack_ns,0.012271
+iqt_top,power_mw,163.062
+iqt_top,setup_slack_ns,0.003375
 iqt_top,synth_cells,32409
 iqt_top,timed_endpoints,48871
-iqt_top,wire_length_um,313932
+iqt_top,wire_length_um,310366
